@@ -1,0 +1,543 @@
+Andradite-TCR interface specification
+======================================
+
+Andradite-TCR (``tcr``) resolves texture coordinates for one shader cluster. A quad
+request names up to four varying slots, whose plane equations are read from the
+coefficient store. The block evaluates s, t, r and q at the four pixels of the quad,
+divides projectively or maps the direction onto a cube face, computes the level of
+detail, and sends one result for the quad to the texture unit pair. This document
+states everything that can be seen at the ports and the APB registers. The parameter
+``LANES`` is 2.
+
+Ports
+-----
+
+All core ports are sampled and driven on the rising edge of ``clk``. The APB ports
+are on ``pclk``. Every output is driven from a register, possibly through a gate with
+the domain's own reset register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, asynchronous
+   * - ``pclk``
+     - in
+     - 1
+     - south
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - south
+     - APB reset, active low, asynchronous
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - west
+     - quad request handshake
+   * - ``req_data``
+     - in
+     - 64
+     - west
+     - quad request
+   * - ``coef_valid``, ``coef_ready``
+     - in, out
+     - 1, 1
+     - north
+     - coefficient write handshake
+   * - ``coef_data``
+     - in
+     - 128
+     - north
+     - coefficient write
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - east
+     - result handshake
+   * - ``res_data``
+     - out
+     - 288
+     - east
+     - resolved quad
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - south
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - south
+     - byte address
+   * - ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - in
+     - 32, 4, 3
+     - south
+     - write data, byte strobes, protection (ignored)
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - south
+     - read data, ready, error
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - south
+     - test controls, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - south
+     - scan chains; ``scan_out`` is 0 until the chains are stitched
+
+A transfer on a valid/ready port takes place at a rising edge where both signals are
+1. Once the sender raises ``valid`` it holds ``valid`` and the data until the transfer.
+The block never lowers ``res_valid`` or changes ``res_data`` before the transfer,
+except when the core reset asserts.
+
+Quad request (``req_data``)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - ``tag``
+     - returned unchanged with the result
+   * - 12
+     - ``buffer``
+     - tile buffer to read
+   * - 19:13
+     - ``primitive``
+     - entry within the buffer
+   * - 21:20
+     - ``mode``
+     - 0 2D, 1 projective, 2 cube, 3 reserved (processed as 2D, sets ``ERR.MODE``)
+   * - 24:22
+     - ``slot_s``
+     - varying slot of s
+   * - 27:25
+     - ``slot_t``
+     - varying slot of t
+   * - 30:28
+     - ``slot_r``
+     - varying slot of r (read in cube mode only)
+   * - 33:31
+     - ``slot_q``
+     - varying slot of q (read in projective mode only)
+   * - 37:34
+     - ``quad_x``
+     - quad column in the 32 x 32 pixel tile
+   * - 41:38
+     - ``quad_y``
+     - quad row in the tile
+   * - 45:42
+     - ``log2_width``
+     - log2 of the texture width in texels
+   * - 49:46
+     - ``log2_height``
+     - log2 of the texture height in texels
+   * - 63:50
+     - ``lod_bias``
+     - signed, two's complement, 8 fraction bits
+
+Pixel ``p`` (0 to 3) of the quad lies at tile column ``x = 2 quad_x + (p mod 2)`` and
+row ``y = 2 quad_y + (p div 2)``, so pixels 0 and 1 form the upper row.
+
+Coefficient write (``coef_data``)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - ``offset``
+     - signed plane offset
+   * - 59:32
+     - ``slope_x``
+     - signed slope along x
+   * - 87:60
+     - ``slope_y``
+     - signed slope along y
+   * - 95:88
+     - ``exponent``
+     - shared exponent, unsigned
+   * - 102:96
+     - ``primitive``
+     - entry within the buffer
+   * - 103
+     - ``buffer``
+     - tile buffer
+   * - 106:104
+     - ``bank``
+     - varying slot, which is the bank number
+   * - 127:107
+     - reserved
+     - ignored
+
+Bits 95:0 are the stored entry. The write replaces the whole entry of
+(``bank``, ``buffer``, ``primitive``).
+
+Result (``res_data``)
+---------------------
+
+Pixel ``p`` occupies bits ``67p + 66`` down to ``67p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (pixel 0)
+     - Field
+     - Meaning
+   * - 31:0
+     - ``s``
+     - FP32 coordinate
+   * - 63:32
+     - ``t``
+     - FP32 coordinate
+   * - 66:64
+     - ``face``
+     - face code
+   * - 275:268
+     - ``lod``
+     - level of detail of the quad, signed, 3 fraction bits
+   * - 287:276
+     - ``tag``
+     - the request's tag
+
+.. list-table:: Face codes
+   :header-rows: 1
+
+   * - Code
+     - Face
+     - ``sc``
+     - ``tc``
+     - ``ma``
+   * - 0
+     - +X
+     - -z
+     - -y
+     - x
+   * - 1
+     - -X
+     - +z
+     - -y
+     - x
+   * - 2
+     - +Y
+     - +x
+     - +z
+     - y
+   * - 3
+     - -Y
+     - +x
+     - -z
+     - y
+   * - 4
+     - +Z
+     - +x
+     - -y
+     - z
+   * - 5
+     - -Z
+     - -x
+     - -y
+     - z
+   * - 7
+     - none (2D and projective requests)
+     -
+     -
+     -
+
+Code 6 is never produced. In the table the direction is (x, y, z) = (s, t, r).
+
+Arithmetic
+----------
+
+FP32 is IEEE 754 single precision. Every rounding in the block is toward zero. No
+step produces a denormal: a result whose biased exponent would be 0 or less becomes
+a zero with the sign that the exact result has. A value whose biased exponent would
+be 255 or more becomes an infinity of that sign. The only NaN that the block produces
+is 0x7FC00000. The magnitude of an FP32 value means its bits 30:0 read as an
+unsigned integer, which orders every non-NaN value by size. A value with exponent
+field 0 is a zero.
+
+Plane evaluation
+~~~~~~~~~~~~~~~~
+
+For an entry (``exponent`` e, ``offset`` o, ``slope_x`` a, ``slope_y`` b) and a pixel at
+(x, y), the block forms the exact integer
+
+    V = 2 o + a (2x + 1) + b (2y + 1)
+
+and the value of the varying is V 2^(e - 152), which is the plane at the pixel centre
+(x + 1/2, y + 1/2) with 24 fraction bits in the offset at e = 127. V is converted to
+FP32 as follows. V = 0 gives +0. Otherwise let M = |V| and let k be the index of its
+most significant 1. The biased exponent is E = k + e - 25, the fraction is the 23
+bits of M below bit k (padded with zeros on the right where k < 23, truncated where
+k > 23), and the sign is that of V. E of 255 or more gives an infinity and E of 0 or
+less gives a zero, both with the sign of V. |V| is below 2^35.
+
+Reciprocal
+~~~~~~~~~~
+
+``rcp(x)`` of an FP32 value x is defined bit by bit. A zero gives an infinity and an
+infinity gives a zero, with the sign of x. Otherwise let e be the exponent field, f
+the fraction field and M = 2^23 + f. The table entry is
+
+    T = floor(2^21 / (513 + 2 i)), where i = f[22:15]
+
+and the block computes P = M T, D = 2^36 - P, D' = floor(D / 2^11),
+R = floor(T D' / 2^12). R is below 2^24. If R >= 2^23, the fraction is R[22:0] and
+the biased exponent is 253 - e. Otherwise the fraction is R[21:0] followed by one
+zero bit and the biased exponent is 252 - e. A biased exponent of 0 or less gives a
+zero with the sign of x. The sign of the result is that of x. T lies from 2048 to 4095, and the relative
+error of the result is below 2^-17.
+
+Multiplication
+~~~~~~~~~~~~~~
+
+``mul(a, b)`` is the FP32 product rounded toward zero. A NaN operand, or a zero times
+an infinity, gives the NaN. An infinity times a nonzero value gives an infinity. A
+zero times a finite value gives a zero. Otherwise the 48-bit product of the two
+24-bit significands is normalized and truncated to 24 bits, the biased exponent is
+ea + eb - 127 (plus 1 if the product is 2 or more), and the overflow and underflow
+rules above apply. The sign of every result but the NaN is the exclusive OR of the
+signs.
+
+Cube mapping
+~~~~~~~~~~~~
+
+The direction is (x, y, z) = (s, t, r) as evaluated. The major axis is z if
+``|z| >= |x|`` and ``|z| >= |y|``, else y if ``|y| >= |x|``, else x, with magnitudes
+compared as above. The face is the positive one of that axis if the component's sign
+bit is 0, else the negative one. ``sc``, ``tc`` and ``ma`` follow the face table, where
+a minus sign inverts the sign bit and ``ma`` is the component with its sign bit
+cleared. A direction of zero length selects +Z or -Z by the sign bit of z.
+
+The face-local coordinates are computed as follows, for ``sc`` and ``tc`` alike.
+
+1. ``u = mul(sc, rcp(ma))``.
+2. ``u`` is clamped to [-1, +1]. The NaN becomes +0.
+3. ``U`` is ``u`` in two's complement with 30 fraction bits, truncated toward zero.
+4. ``W = U + 2^30``, an integer from 0 to 2^31, and the coordinate is W 2^-31
+   converted to FP32 by truncation (W = 0 gives +0).
+
+Reference face and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cube mode the face of pixel 0 is the quad's reference face. With ``CTRL.SEAMLESS``
+at 1, each pixel whose own face differs from the reference face is replayed: its
+coordinates on the plane of the reference face are computed for the level of detail
+only. Its result fields keep its own face and coordinates. For the reference face
+with axis A and sign bit σ, let c be the pixel's component on axis A. If c is a zero
+or its sign bit differs from σ, the pixel has no finite projection, and its replayed
+values are u' = +1 where ``sc`` (taken from the reference face's table) is positive and
+nonzero, -1 where it is negative and nonzero, and +0 where it is a zero, and v' alike
+from ``tc``. Otherwise ``u' = mul(sc, rcp(|c|))`` and ``v' = mul(tc, rcp(|c|))``, with
+``sc`` and ``tc`` from the reference face's table and no clamping. Each replayed pixel
+counts once in ``REPLAYS``.
+
+Result coordinates
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``s``, ``t`` of pixel p
+     - ``face``
+     - LOD inputs (a, b) of pixel p
+   * - 2D (and reserved)
+     - s, t
+     - 7
+     - s, t
+   * - projective
+     - ``mul(s, rcp(q))``, ``mul(t, rcp(q))``
+     - 7
+     - the result coordinates
+   * - cube
+     - face-local coordinates on the pixel's own face
+     - own face
+     - u, v before clamping on the reference face, or u', v' of a replayed pixel
+
+With ``CTRL.SEAMLESS`` at 0, no pixel is replayed and every pixel's own u and v are
+its LOD inputs.
+
+Level of detail
+~~~~~~~~~~~~~~~
+
+The LOD uses pixels 0, 1 and 2 only. If any of their six LOD inputs has exponent field
+255 (an infinity or the NaN), the result is ``lod`` = 127 (+15.875). Otherwise, for the
+a inputs:
+
+1. ``Ea`` is the largest exponent field of a0, a1 and a2.
+2. Each input becomes a signed integer ``A = ±((2^23 + f) >> (Ea - e))``, where a zero
+   gives 0 and a shift of 24 or more gives 0.
+3. The differences are ``dax = A1 - A0`` and ``day = A2 - A0``.
+
+The b inputs give ``dbx`` and ``dby`` alike, with their own ``Eb``. Each nonzero
+difference d gives the value, in sixteenths,
+
+    L = 16 (k + E - 150 + n - c) + g
+
+where k is the index of the most significant 1 of |d|, E is ``Ea`` or ``Eb``, n is
+``log2_width`` for a differences and ``log2_height`` for b differences, c is 1 in
+cube mode and 0 otherwise, and g is the 4 bits of |d| below bit k (padded with zeros
+on the right where k < 4). If every difference is zero, ``lod`` is -128 (-16.0).
+Otherwise, with Lmax the largest L,
+
+    λ = 16 Lmax + lod_bias + 32 CTRL.LOD_OFFSET   (in units of 2^-8)
+
+and ``lod`` is floor(λ / 32), saturated to the range -128 to 127.
+
+Ordering and throughput
+-----------------------
+
+Results leave in the order in which their requests were accepted. A request reads
+every write to its buffer that was accepted before it or in the same cycle, and no
+write accepted after it, however long it waits. Writes to one entry take effect in
+the order of acceptance. Two iterators that name one slot take the same read.
+
+A request names the banks of ``slot_s`` and ``slot_t``, and also ``slot_q`` in projective
+mode and ``slot_r`` in cube mode. Banks that a request does not name are not read.
+
+With ``res_ready`` held at 1, the block accepts a request every 4/``LANES`` = 2 clocks
+and sends results at the same rate, while setup writes the other tile buffer at the
+rate that ``coef_ready`` allows. A cube quad with pixels off the reference face takes
+up to 8/``LANES`` = 4 clocks. The coefficient read, from the request register to the
+iterator operand register, takes 5 clocks without contention, for every bank.
+
+Resets
+------
+
+Each domain has its own reset, asserted by its pin at any time and released
+synchronously inside the block. The pin is passed through a two-flop synchronizer and
+two further flops, whose output is the domain's logic reset. The logic reset asserts
+at the second or third rising edge of the domain's clock after the pin falls, and
+releases at the fourth or fifth rising edge after the pin rises. The port handshakes
+(``req_ready``, ``coef_ready``, ``res_valid``, ``apb_pready``) are gated by the logic
+reset, so no port takes part in a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - core reset alone
+     - Requests, writes and quads inside the core are discarded, and a result on the
+       East port is withdrawn. A write accepted before the logic reset asserted is
+       either performed whole or lost. The SRAM contents are otherwise kept. Counters
+       and ``ERR`` clear. APB registers are kept. After release, ``req_ready`` stays 0
+       until the core has fetched the configuration from the APB registers.
+   * - APB reset alone
+     - APB registers return to their defaults and an APB transfer in progress is
+       abandoned. The core keeps running, but accepts no request from the time it
+       sees the APB reset until the default configuration has arrived. Requests
+       accepted earlier complete with the configuration that they carried.
+   * - both
+     - both of the above
+
+Each request takes the configuration (``CTRL.SEAMLESS`` and ``CTRL.LOD_OFFSET``) that
+the core holds when the request is accepted. A write to ``CTRL`` completes on the APB
+only after the core has taken the new value, or at once while the core is in reset,
+so a request accepted after the write has completed uses the new value. For a request
+accepted while such a write is in progress the old or the new value may apply.
+
+APB registers
+-------------
+
+Reads and writes follow APB4. Any number of wait states may be inserted. ``paddr``
+bits 1:0 are ignored, ``pprot`` is ignored, and ``pstrb`` selects the bytes written.
+Reads have no side effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x54435201
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - bit 0 ``SEAMLESS``, bits 15:8 ``LOD_OFFSET`` (signed, 3 fraction bits); others read 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000004
+     - bit 0 ``IDLE``, bit 1 ``WQ_EMPTY``, bit 2 ``CORE_RESET``
+   * - 0x00C
+     - ``ERR``
+     - RW1C
+     - 0
+     - bit 0 ``MODE`` (a reserved mode was accepted), bit 1 ``NONFINITE`` (a result
+       coordinate was an infinity or the NaN)
+   * - 0x010
+     - ``QUADS``
+     - RO
+     - 0
+     - results sent
+   * - 0x014
+     - ``REPLAYS``
+     - RO
+     - 0
+     - pixels replayed
+   * - 0x018
+     - ``STALLS``
+     - RO
+     - 0
+     - cycles with ``res_valid`` 1 and ``res_ready`` 0
+
+``STATUS``, ``ERR`` and the counters are held in the core. A read of one of them
+takes a snapshot of all of them in the core, so the value is one that the core held
+during the access. ``IDLE`` is 1 when no request, write or quad is inside the core and
+no result waits at the East port. ``WQ_EMPTY`` is 1 when no write is queued. The
+counters wrap at 2^32.
+
+.. list-table:: Completion with ``apb_pslverr``
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - an address above 0x018
+     - error, no effect, read data 0
+   * - a write to ``ID``, ``STATUS`` or a counter
+     - error, no effect
+   * - a read of ``ERR`` or a counter, or a write to ``ERR``, while the core is in reset
+     - error, no effect, read data 0
+   * - a read of ``STATUS`` while the core is in reset
+     - no error, value 0x00000004
+   * - a write to ``CTRL`` while the core is in reset
+     - no error; the value is kept and the core takes it after its reset
+
+An access that is in progress when the core reset asserts completes as if it had
+started in reset.
