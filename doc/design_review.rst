@@ -1,0 +1,163 @@
+Andradite-TCR design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it. They
+worked concrete cases through it and reported only faults that they could show,
+R1 to R11. A second review of the plan as fixed found S1 to S3. Every fix below is in
+the plan, the interface specification or the microarchitecture.
+
+Tests named +test=NAME are runs of the top-level testbench, and every one of them
+checks each result against the reference model. The model's own self-check runs
+before them. The latency testbench (``tcr_latency_tb``) reads every bank and checks
+the fixed read latency. The last column says when the test or run is available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 17 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - When
+   * - R1
+     - high
+     - With ``res_ready`` low across a tile swap, the last requests of tile T wait
+       unissued while setup starts tile T+2 in the same buffer. When they finally
+       issue they read tile T+2's plane equations.
+     - Requests and writes are ordered by acceptance within each tile buffer, so a
+       request reads exactly the writes accepted before it or in the same cycle.
+     - +test=ordering
+     - this milestone
+   * - R2
+     - medium
+     - After an idle period, requests naming the same slots issued on consecutive
+       cycles. A waiting write took bank 0 and delayed only that bank's read, and the
+       quad took its s operand from the previous quad's read register.
+     - Quads issue at least 4/``LANES`` clocks apart, every read of a quad stays in
+       one issue cycle, and a write never takes a read's cycle.
+     - +test=ordering, ``tcr_latency_tb``
+     - this milestone
+   * - R3
+     - high
+     - At four lanes every bank that a quad names is read in every cycle. Setup
+       writes to the next tile never finish or take cycles from reads, and clocks per
+       quad times lanes reaches 6 to 8 against 4.
+     - ``LANES`` is 1 or 2 with this store. The sustained workload runs setup writes
+       into the other buffer at the North port's full rate.
+     - +test=workload (``clocks_per_quad``, held to the specification's goal of at
+       most 4 clocks times lanes)
+     - this milestone
+   * - R4
+     - high
+     - With ``res_ready`` registered and the last stage group's enable a register,
+       two quads are pushed after ready falls. A two-entry buffer then loses a quad
+       at one result per clock, or the rate falls to two in three clocks.
+     - The skid buffer's depth is derived from the round trip at the highest result
+       rate, two entries at two lanes (plan, section East port).
+     - +test=backpressure, +test=stall_random
+     - this milestone
+   * - R5
+     - medium
+     - With the face comparison after the reciprocal array, a divergence was found
+       after three later quads had entered. Their results overtook the replays, and
+       the array had no \|ma\| at its input.
+     - The cube front stands directly ahead of the array. A replay enters one edge
+       after its pixel, and the comparison is masked while the stage is held.
+     - +test=cube (back-to-back spanning quads under back-pressure), +test=workload
+       (``span_clocks_per_quad``)
+     - this milestone
+   * - R6
+     - high
+     - A toggle-qualified configuration crossing sees no edge after two writes. After
+       an APB reset alone the core keeps the old values, and after a core reset alone
+       it runs with defaults while the registers hold written values.
+     - After either reset alone the core's copy equals the APB registers before its
+       first request. The APB side sends its registers again after its reset, and the
+       core asks again after its own.
+     - +test=core_reset, +test=apb_reset (each after one and after two configuration
+       writes)
+     - this milestone
+   * - R7
+     - high
+     - A core reset held with ``res_ready`` low left the stage-group clock gates
+       closed. Their valid bits were never cleared and stale quads left after the
+       reset. At power-up the gated registers stayed unknown.
+     - The logic reset is ORed into every clock gate's enable.
+     - +test=core_reset (pipeline full, ``res_ready`` low), four-state reset
+       simulation
+     - this milestone, four-state simulation next milestone
+   * - R8
+     - medium
+     - The synchronizer's output reached thousands of registers over about 100 ps
+       untimed. ``req_ready`` could accept a request after the reset asserted, and a
+       station's address could clear an edge before its enables and write entry 0.
+     - The logic reset comes from registers after the synchronizer and is timed as
+       data. Station enables are reset and their address and data registers are not.
+     - +test=core_reset (resets at varied phases in mid-traffic, entries unchanged,
+       an access in the first cycle after release)
+     - this milestone
+   * - R9
+     - medium
+     - The plan allowed 740 ps of logic a stage, which assumes a 50 ps
+       clock-to-output and no derate. The kit's scan flop at the slow corner leaves
+       50 to 110 ps less.
+     - Stages are cut to about 630 ps between distant registers and 690 ps within a
+       unit, and port budgets are stated for inputs and outputs (plan, section Timing
+       budgets).
+     - first synthesis, placed timing at the slow corner (slack by stage)
+     - this milestone
+   * - R10
+     - medium
+     - With West port registers at 270 ps, North at 300 and East at 340, the tree
+       meets the 80 ps skew target, but the West registers sit 50 ps from the mean of
+       about 320 ps, outside sign-off's 45 ps window.
+     - The port registers of all four edges are held within 30 ps of the mean arrival
+       at every corner (plan, section Clock tree).
+     - clock report after clock tree synthesis, sign-off clock check
+     - next milestone
+   * - R11
+     - medium
+     - The operand buffer of four 384-bit entries, about 1,540 flops or 2,500 cells,
+       was in no row of the cell budget.
+     - The row is in the table and the other units are rebalanced to 50,000 (plan,
+       section Units and planned cells).
+     - first synthesis (cells by unit, ``LANES`` rule)
+     - this milestone
+   * - S1
+     - high
+     - With ``res_ready`` registered at the port, the skid buffer learns of a
+       transfer one clock late. ``res_valid`` and the same quad stay on the port for a
+       second edge, and a valid/ready texture unit takes the quad twice. A deeper
+       buffer does not help.
+     - ``res_ready`` drives the output register's valid and load enable unregistered,
+       through its clock gate, within the East input budget of about 490 ps. Only the
+       copy that stops the stage groups is registered (``adv``).
+     - +test=backpressure (a plain valid/ready consumer, every transfer counted
+       once), +test=stall_random
+     - this milestone
+   * - S2
+     - high
+     - With ``rst_n`` falling a few picoseconds before an edge, ``req_ready``,
+       ``coef_ready`` and ``res_valid`` changed inside the neighbours' setup window,
+       and the register after the synchronizer could go metastable and drive every
+       reset, clock-gate enable and SRAM enable.
+     - The synchronizer's output passes through two plain flops, so assertion is
+       synchronized too. Port gates, clock gates and logic resets are driven only
+       from the second. Transfers accepted before it asserts are discarded.
+     - +test=core_reset (``rst_n`` falling a few picoseconds before a ``clk`` edge,
+       with an assertion that the handshake outputs change only just after a rising
+       edge), placed timing with the reset path timed as data
+     - this milestone
+   * - S3
+     - high
+     - The ports opened one clock before the logic left reset. A write held valid
+       through the reset was counted as accepted by setup and then cleared by the
+       queue, which was still in reset. An APB write across an APB reset was lost
+       the same way.
+     - Each handshake gate opens only after the logic's own reset register has
+       released, so the first possible transfer falls one edge later and is kept.
+     - +test=core_reset (``coef_valid`` held through the reset, the first write
+       accepted after it read back), +test=apb_reset
+     - this milestone
