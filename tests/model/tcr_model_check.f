@@ -1,0 +1,3 @@
++incdir+../cases
+../../tb/tcr_model_pkg.sv
+tcr_model_check.sv
