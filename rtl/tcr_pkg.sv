@@ -59,4 +59,24 @@ package tcr_pkg;
   // operand word: s, t, r, q entries from bit 0 up, then the quad fields
   localparam int OPERAND_W = 4 * ENTRY_W + INFO_W;
 
+  // coefficient store
+  localparam int BANKS = 8;
+  localparam int ADDR_W = 8;
+  localparam int TICKET_W = 3;
+  localparam int CREDITS = 4;
+
+  // issued request fields
+  localparam int ISSUE_INFO_LSB = 0;
+  localparam int ISSUE_ADDR_LSB = INFO_W;
+  localparam int ISSUE_BANKS_LSB = ISSUE_ADDR_LSB + ADDR_W;
+  localparam int ISSUE_SLOTS_LSB = ISSUE_BANKS_LSB + BANKS;
+  localparam int ISSUE_NEED_R = ISSUE_SLOTS_LSB + 12;
+  localparam int ISSUE_NEED_Q = ISSUE_NEED_R + 1;
+  localparam int ISSUE_W = ISSUE_NEED_Q + 1;
+
+  // queued write fields
+  localparam int WRITE_ADDR_LSB = ENTRY_W;
+  localparam int WRITE_BANK_LSB = WRITE_ADDR_LSB + ADDR_W;
+  localparam int WRITE_W = WRITE_BANK_LSB + 3;
+
 endpackage

@@ -1,0 +1,92 @@
+module tcr_bank_station
+  import tcr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic test_mode,
+  input  logic read,
+  input  logic [ADDR_W-1:0] read_address,
+  input  logic write,
+  input  logic [ADDR_W-1:0] write_address,
+  input  logic [ENTRY_W-1:0] write_data,
+  output logic [ENTRY_W-1:0] read_data,
+  output logic busy
+);
+
+  logic enable_q;
+  logic write_q;
+  logic pending_q;
+  logic [ADDR_W-1:0] address_q;
+  logic [ENTRY_W-1:0] data_q;
+  logic sram_clk;
+  logic read_clk;
+  logic [63:0] low_data;
+  logic [31:0] high_data;
+  logic [ENTRY_W-1:0] read_q;
+
+  // enables are reset, address and data are not, so a reset never writes an entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_q <= 1'b0;
+      write_q <= 1'b0;
+      pending_q <= 1'b0;
+    end else begin
+      enable_q <= read | write;
+      write_q <= write;
+      pending_q <= enable_q & ~write_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read | write) begin
+      address_q <= read ? read_address : write_address;
+    end
+    if (write) begin
+      data_q <= write_data;
+    end
+  end
+
+  // macros
+  tcr_clock_gate u_sram_gate (
+    .clk(clk),
+    .enable(enable_q | rst),
+    .test_enable(test_mode),
+    .gclk(sram_clk)
+  );
+
+  tcr_sram_256x64 u_sram_low (
+    .clk(sram_clk),
+    .test_mode(test_mode),
+    .enable(enable_q),
+    .write(write_q),
+    .address(address_q),
+    .write_data(data_q[63:0]),
+    .read_data(low_data)
+  );
+
+  tcr_sram_256x32 u_sram_high (
+    .clk(sram_clk),
+    .test_mode(test_mode),
+    .enable(enable_q),
+    .write(write_q),
+    .address(address_q),
+    .write_data(data_q[95:64]),
+    .read_data(high_data)
+  );
+
+  // read register
+  tcr_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(pending_q),
+    .test_enable(test_mode),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_q <= {high_data, low_data};
+  end
+
+  assign read_data = read_q;
+  assign busy = enable_q | pending_q;
+
+endmodule

@@ -1,0 +1,23 @@
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [31:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [31:0] mem [256];
+
+  // an unknown enable gives an unknown output
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      mem[addr_in] <= wd_in;
+    end else if (ce_in === 1'b1 && we_in === 1'b0) begin
+      rd_out <= mem[addr_in];
+    end else if (ce_in !== 1'b0) begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
