@@ -1,0 +1,108 @@
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_THREADS := 8
+SYNTH_LIBS ?= $(SLOW_LIBS)
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
+	mkdir -p $(SYNTH_DIR)
+	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(RTL_FILES)" \
+	SDC_FILE=$(SDC_FUNC) SDC_DIR=/opt/signoff \
+	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.txt $(SYNTH_DIR)/worst_stages.txt
+
+# simulation
+SIM_DIR := $(BUILD)/sim
+SIM_THREADS := 4
+bench = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print($(1))')
+BENCH_TOP := $(call bench,bench["top"])
+BENCH_FILES := $(call bench," ".join(bench["files"]))
+BENCH_TIMESCALE := $(call bench,bench["timescale"])
+BENCH_TESTS := $(call bench," ".join(run.split()[0].split("=")[1] for run in bench["plusargs"]))
+bench_plusargs = $(call bench,next(run for run in bench["plusargs"] if run.split()[0] == "+test=$(1)"))
+
+POPPY := poppy sim --threads $(SIM_THREADS) --seed 1 --timescale $(BENCH_TIMESCALE) --cache $(SIM_DIR)/cache
+
+# a log is kept only when its run passes, so that make runs a failed test again
+run_poppy = $(POPPY) $(1) > $@.run 2>&1 && mv $@.run $@ || { tail -30 $@.run; exit 1; }
+
+.PHONY: sim sim-latency model-check
+sim: $(BENCH_TESTS:%=$(SIM_DIR)/bench_%.log)
+	grep -h FIGURE $^
+
+sim-%: $(SIM_DIR)/bench_%.log
+	tail -3 $<
+
+$(SIM_DIR)/bench_%.log: $(RTL_FILES) $(BENCH_FILES) design.json
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top $(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) $(call bench_plusargs,$*))
+
+LATENCY_FILES := $(filter-out tb/$(BENCH_TOP).sv,$(BENCH_FILES)) tb/tcr_latency_tb.sv
+
+sim-latency: $(SIM_DIR)/latency.log
+
+$(SIM_DIR)/latency.log: $(RTL_FILES) $(LATENCY_FILES)
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top tcr_latency_tb $(RTL_FILES) $(LATENCY_FILES))
+	tail -5 $@
+
+model-check: $(SIM_DIR)/model.log
+
+$(SIM_DIR)/model.log: tb/tcr_model_pkg.sv tests/model/tcr_model_check.sv tests/cases/tcr_model_vectors.svh
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top tcr_model_check -I tests/cases $(filter %.sv,$^))
+	tail -1 $@
+
+tests/cases/tcr_model_vectors.svh: tests/model/tcr_model_vectors.py
+	python3 $<
+
+# equivalence of a netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQUIV_SCAN ?= 0
+EQUIV_WALL := 1800
+EQUIV_THREADS := 4
+
+# after stitching, scan_en is held low and the scan outputs leave both designs
+ifeq ($(EQUIV_SCAN),1)
+EQUIV_CONSTANTS := scan_en: 0
+EQUIV_REMOVED_PORTS := scan_out
+else
+EQUIV_CONSTANTS :=
+EQUIV_REMOVED_PORTS :=
+endif
+
+# where the reference holds undriven nets, x or full and parallel cases, an x of the RTL may
+# take any value in the netlist, so the job gets golden_x: dont_care and the findings are shown
+EQUIV_LOOSE := ^(x|undriven|full_case|parallel_case)[[:space:]]
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(SYNTH_LIBS:%=--lib %) $(EQUIV_REMOVED_PORTS:%=--remove-port %) \
+	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/reference.log 2>&1 || { cat $(EQUIV_DIR)/reference.log; exit 1; }
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(EQUIV_REMOVED_PORTS)
+	cp -rL $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	golden_x=free; \
+	if grep -E '$(EQUIV_LOOSE)' $(EQUIV_DIR)/in/reference.findings; then golden_x=dont_care; fi; \
+	TOP=$(TOP) EQUIV_LIBS="$(subst $(space),$(comma)$(space),$(SYNTH_LIBS:%='%'))" \
+	EQUIV_GOLDEN_X=$$golden_x EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
+	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(EQUIV_THREADS) \
+	envsubst < tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h Verdict eqcheck.out; exit $$status
+
+# place and route, and pictures
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
