@@ -82,3 +82,12 @@ check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan_replace.def
 $(FLOW_DIR)/detail_place.def: $(FLOW_DIR)/detail_place.odb
 $(FLOW_DIR)/scan_stitch.def: $(FLOW_DIR)/scan_stitch.odb
 $(FLOW_DIR)/scan_replace.def: $(FLOW_DIR)/scan_replace.odb
+
+# netlist of a stage, without taps and fill
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
+	STAGE=$* $(PNR) flow/write_netlist.tcl > $(FLOW_DIR)/logs/netlist_$*.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/netlist_$*.log; exit 1; }
+
+.PHONY: test
+test:
+	tests/run_ci.sh

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Runs the checks that every landing must pass and prints one line per check,
+# then "N passed, M failed".
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+run() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), log $log_dir/$name.log"
+        tail -20 "$log_dir/$name.log" | sed 's/^/      /'
+    fi
+}
+
+verdict() {
+    # sign-off's last line is its verdict; PARTIAL and OPEN are the passing ones here
+    local report=$1
+    tail -1 "$report" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+signoff_function() {
+    signoff run signoff/tcr.toml --only lock,design,bench,mutants -j "$THREADS" \
+        --out build/signoff/ci_function > "$log_dir/signoff_function.out" 2>&1
+    cat "$log_dir/signoff_function.out"
+    verdict "$log_dir/signoff_function.out"
+}
+
+signoff_early() {
+    signoff run signoff/tcr.toml --early build/flow/scan_stitch.def -j "$THREADS" \
+        --out build/signoff/ci_early > "$log_dir/signoff_early.out" 2>&1
+    cat "$log_dir/signoff_early.out"
+    verdict "$log_dir/signoff_early.out"
+}
+
+run model_check make model-check
+run latency make sim-latency
+run signoff_function signoff_function
+run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def
+run floorplan_targets make check-floorplan CHECK_DEF=build/flow/scan_stitch.def
+run equivalence make equiv EQUIV_NETLIST=build/flow/scan_stitch.v EQUIV_SCAN=1
+run signoff_early signoff_early
+
+echo "failed: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
