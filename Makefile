@@ -68,10 +68,11 @@ gpl: $(FLOW_DIR)/reports/global_place_func.timing $(FLOW_DIR)/reports/global_pla
 
 place: $(FLOW_DIR)/reports/detail_place_func.timing $(FLOW_DIR)/reports/detail_place_shift.timing
 
+PICTURE_WIDTH ?= 960
 picture: $(FLOW_DIR)/tcr_placed.png
 
 $(FLOW_DIR)/tcr_placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
-	DEF=$(FLOW_DIR)/detail_place.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	DEF=$(FLOW_DIR)/detail_place.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 CHECK_DEF ?= $(FLOW_DIR)/detail_place.def
