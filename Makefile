@@ -92,3 +92,91 @@ $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
 .PHONY: test
 test:
 	tests/run_ci.sh
+
+# project checks
+# Each check judges what is built and never rebuilds the layout. Every item prints one
+# line with PASS or FAIL and its figure.
+CHECKS_DIR := $(BUILD)/checks
+LAYOUT_STAGES := scan_stitch detail_place cts
+LAYOUT_STAGE ?= $(lastword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(FLOW_DIR)/$(stage).odb),$(stage))))
+
+# scan shift through every chain
+# The kit models RVT cells only, so LVT and SLVT cells take the same models under their
+# own names, in copies made below build/.
+SCAN_STAGE ?= $(LAYOUT_STAGE)
+SCAN_NETLIST ?= $(FLOW_DIR)/$(SCAN_STAGE).v
+SCAN_CHAIN_LIST ?= $(FLOW_DIR)/scan_chains.txt
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+MAPPED_CELL_MODELS := $(CHECKS_DIR)/scan/cells_L.v $(CHECKS_DIR)/scan/cells_SL.v
+SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+
+$(CHECKS_DIR)/scan/cells_%.v: $(CELL_MODELS)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+.PHONY: scan-sim xprop clock-report design-report checks
+scan-sim: $(MAPPED_CELL_MODELS) $(SRAM_MODELS) tests/scan/tcr_scan_tb.sv
+
+# four-state reset simulation of the RTL
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS)
+xprop: $(XPROP_MODELS) tests/xprop/tcr_xprop_tb.sv
+
+# clock tree figures, one corner per session
+CLOCK_STAGE ?= cts
+CLOCK_MODE = $(if $(filter cts,$(CLOCK_STAGE)),propagated,ideal)
+
+clock-report:
+	@test -f $(FLOW_DIR)/$(CLOCK_STAGE).odb || { echo "clock tree: FAIL, no $(FLOW_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=0; \
+	for corner in slow fast; do \
+	  log=$(CHECKS_DIR)/clock/$(CLOCK_STAGE)_$$corner.log; \
+	  STAGE=$(CLOCK_STAGE) CORNER=$$corner CLOCKS=$(CLOCK_MODE) CLOCK_REPORT_DIR=$(CHECKS_DIR)/clock \
+	    $(PNR) flow/clock_report.tcl > $$log 2>&1 || status=1; \
+	  grep '^clock ' $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# threshold voltage mix of the latest layout, utilization and aspect of the floorplan with taps
+design-report:
+	@mkdir -p $(CHECKS_DIR)/design
+	@status=0; \
+	for part in floorplan:taps vt:$(LAYOUT_STAGE); do \
+	  stage=$${part#*:}; \
+	  log=$(CHECKS_DIR)/design/$${part%%:*}.log; \
+	  if [ -z "$$stage" ] || [ ! -f $(FLOW_DIR)/$$stage.odb ]; then \
+	    echo "design $${part%%:*}: FAIL, no layout database"; status=1; continue; \
+	  fi; \
+	  PART=$${part%%:*} STAGE=$$stage $(PNR) flow/design_report.tcl > $$log 2>&1 || status=1; \
+	  grep '^design ' $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# all checks that apply to what is built, then the count of items
+CHECK_TARGETS := xprop \
+  $(if $(wildcard tb/tcr_latency_tb.sv),sim-latency) \
+  $(if $(wildcard $(FLOW_DIR)/taps.odb),design-report) \
+  $(if $(and $(LAYOUT_STAGE),$(wildcard $(SCAN_CHAIN_LIST))),scan-sim) \
+  $(if $(wildcard $(FLOW_DIR)/cts.odb),clock-report)
+
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  out=$(CHECKS_DIR)/$$target.out; \
+	  $(MAKE) --no-print-directory $$target > $$out 2>&1; status=$$?; \
+	  items=$$(grep -cE ': (PASS|FAIL)' $$out); \
+	  grep -E ': (PASS|FAIL)' $$out; \
+	  passed=$$((passed + $$(grep -cE ': PASS' $$out))); \
+	  failed=$$((failed + $$(grep -cE ': FAIL' $$out))); \
+	  if [ $$items -eq 0 ]; then \
+	    figure=$$(tail -1 $(SIM_DIR)/$${target#sim-}.log 2>/dev/null); \
+	    if [ $$status -eq 0 ]; then echo "$$target: PASS$${figure:+, $$figure}"; passed=$$((passed + 1)); \
+	    else echo "$$target: FAIL, exit $$status, see $$out"; failed=$$((failed + 1)); fi; \
+	  elif [ $$status -ne 0 ] && ! grep -qE ': FAIL' $$out; then \
+	    echo "$$target: FAIL, exit $$status, see $$out"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
