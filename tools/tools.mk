@@ -106,3 +106,32 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 # place and route, and pictures
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# project checks: scan shift and four-state reset simulations
+# Their prerequisites and settings stand with the checks at the end of the Makefile. The
+# scan run writes the netlist of the layout stage afresh unless SCAN_NETLIST is given.
+CHECK_SIM = poppy sim --threads $(SIM_THREADS) --seed 1 --timescale 1ns/1ps --cache $(CHECKS_DIR)/cache
+
+scan-sim:
+	@test -f $(FLOW_DIR)/$(SCAN_STAGE).odb -a -f $(SCAN_CHAIN_LIST) \
+	  || { echo "scan chains: FAIL, no stitched layout ($(FLOW_DIR)/$(SCAN_STAGE).odb, $(SCAN_CHAIN_LIST))"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(if $(filter command line,$(origin SCAN_NETLIST)),, \
+	  STAGE=$(SCAN_STAGE) $(PNR) flow/write_netlist.tcl > $(CHECKS_DIR)/scan/netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/scan/netlist.log; echo "scan chains: FAIL, no netlist of $(SCAN_STAGE)"; exit 1; })
+	@$(CHECK_SIM) -nospecify --top tcr_scan_tb $(CELL_MODELS) $(MAPPED_CELL_MODELS) $(SRAM_MODELS) \
+	  $(SCAN_NETLIST) tests/scan/tcr_scan_tb.sv +chains=$(SCAN_CHAIN_LIST) > $(CHECKS_DIR)/scan/scan_sim.log 2>&1; \
+	  status=$$?; \
+	  grep '^scan chain' $(CHECKS_DIR)/scan/scan_sim.log || { tail -20 $(CHECKS_DIR)/scan/scan_sim.log; status=1; }; \
+	  exit $$status
+
+xprop:
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@status=0; \
+	for order in core apb; do \
+	  log=$(CHECKS_DIR)/xprop/$$order.log; \
+	  $(CHECK_SIM) --top tcr_xprop_tb $(XPROP_RTL) $(XPROP_MODELS) tests/xprop/tcr_xprop_tb.sv \
+	    +release=$$order > $$log 2>&1 || status=1; \
+	  grep '^xprop' $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
