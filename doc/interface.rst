@@ -197,7 +197,8 @@ Coefficient write (``coef_data``)
      - ignored
 
 Bits 95:0 are the stored entry. The write replaces the whole entry of
-(``bank``, ``buffer``, ``primitive``).
+(``bank``, ``buffer``, ``primitive``). An entry that has not been written since power-up
+reads an undefined value, so setup must write every entry that a request names.
 
 Result (``res_data``)
 ---------------------
@@ -312,8 +313,11 @@ and the block computes P = M T, D = 2^36 - P, D' = floor(D / 2^11),
 R = floor(T D' / 2^12). R is below 2^24. If R >= 2^23, the fraction is R[22:0] and
 the biased exponent is 253 - e. Otherwise the fraction is R[21:0] followed by one
 zero bit and the biased exponent is 252 - e. A biased exponent of 0 or less gives a
-zero with the sign of x. The sign of the result is that of x. T lies from 2048 to 4095, and the relative
-error of the result is below 2^-17.
+zero with the sign of x. The sign of the result is that of x. T lies from 2050 to 4088, and the relative
+error of the result is below 2^-17. The Newton-Raphson step approaches 1/x from below
+and truncates, so ``rcp(1.0)`` is 0x3F7FFFC0 and a projective quad with q = 1 does not
+return s and t unchanged. A NaN never reaches the reciprocal; an exponent field of
+255 is taken as an infinity.
 
 Multiplication
 ~~~~~~~~~~~~~~
@@ -357,7 +361,8 @@ values are u' = +1 where ``sc`` (taken from the reference face's table) is posit
 nonzero, -1 where it is negative and nonzero, and +0 where it is a zero, and v' alike
 from ``tc``. Otherwise ``u' = mul(sc, rcp(|c|))`` and ``v' = mul(tc, rcp(|c|))``, with
 ``sc`` and ``tc`` from the reference face's table and no clamping. Each replayed pixel
-counts once in ``REPLAYS``.
+counts once in ``REPLAYS``. Pixel 3 is replayed like the others, although the level of
+detail does not use it.
 
 Result coordinates
 ~~~~~~~~~~~~~~~~~~
@@ -405,7 +410,9 @@ difference d gives the value, in sixteenths,
 where k is the index of the most significant 1 of |d|, E is ``Ea`` or ``Eb``, n is
 ``log2_width`` for a differences and ``log2_height`` for b differences, c is 1 in
 cube mode and 0 otherwise, and g is the 4 bits of |d| below bit k (padded with zeros
-on the right where k < 4). If every difference is zero, ``lod`` is -128 (-16.0).
+on the right where k < 4). If every difference is zero, ``lod`` is -128 (-16.0), whatever the bias.
+A cube direction of zero length has ``ma`` = 0, so its u is the NaN and its quad's
+``lod`` is 127.
 Otherwise, with Lmax the largest L,
 
     λ = 16 Lmax + lod_bias + 32 CTRL.LOD_OFFSET   (in units of 2^-8)
@@ -469,8 +476,10 @@ APB registers
 -------------
 
 Reads and writes follow APB4. Any number of wait states may be inserted. ``paddr``
-bits 1:0 are ignored, ``pprot`` is ignored, and ``pstrb`` selects the bytes written.
-Reads have no side effect.
+bits 1:0 are ignored, so an address is unmapped when bits 11:2 exceed 6. ``pprot`` is
+ignored, and ``pstrb`` selects the bytes written. Reads have no side effect. A write
+to ``CTRL`` or ``ERR`` completes once the core has taken it. A flag that is set in
+the cycle in which a write clears it stays set.
 
 .. list-table::
    :header-rows: 1
@@ -540,4 +549,6 @@ counters wrap at 2^32.
      - no error; the value is kept and the core takes it after its reset
 
 An access that is in progress when the core reset asserts completes as if it had
-started in reset.
+started in reset. The APB side learns of a core reset by a handshake, so it treats the
+core as in reset from shortly after the reset asserts until a few ``pclk`` cycles after
+it ends, and ``CORE_RESET`` reads 1 for that time.

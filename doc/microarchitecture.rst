@@ -58,8 +58,9 @@ Units and modules
      - ``u_datapath``
      - iterators to LOD, in stage groups
    * - ``tcr_plane_iter``
-     - 4 x ``LANES`` in ``u_datapath``
-     - products, sum, normalization to FP32
+     - 3 x ``LANES`` in ``u_datapath``
+     - products, sum, normalization to FP32; the third component evaluates r in cube
+       mode and q otherwise, since no request needs both
    * - ``tcr_cube_front``
      - ``LANES`` in ``u_datapath``
      - major axis, face, ``sc``, ``tc``, ``ma``

@@ -206,9 +206,14 @@ enable on one pin. The transfer is therefore seen at the edge at which it happen
 ``res_valid`` falls, or the next result is loaded, at that edge. Only the copy that
 stops the stage groups passes through the ``adv`` register. The path from the port
 to the clock gate's enable must close within the East input budget of about 490 ps.
-The skid buffer holds two entries at ``LANES`` = 2, enough for the results that
-reach the port while ``adv`` falls at the highest rate of one result every two
-clocks.
+``adv`` is registered at each edge from the occupancy that the port will have after
+that edge, and that occupancy is computed with the unregistered ``res_ready``, so the
+round trip from ``res_ready`` to the last stage group is one clock. The datapath
+pushes at most one result a clock and only while ``adv`` is 1, so at most one result
+arrives after ``res_ready`` falls. The port therefore holds the output register and
+one skid entry, two results in all, and ``adv`` is 1 exactly when the skid entry
+will be empty. Results then leave at one a clock while ``res_ready`` is 1, which is
+twice the highest rate of the datapath at two lanes.
 
 Timing budgets
 --------------
