@@ -48,6 +48,38 @@ $(eval $(call stage_rule,grid,global_place,$(SDC_FUNC)))
 $(eval $(call stage_rule,global_place,scan_stitch))
 $(eval $(call stage_rule,scan_stitch,detail_place,$(SDC_FUNC)))
 
+# clock tree to the final database
+STAGE_TIMING := flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(eval $(call stage_rule,detail_place,cts,$(STAGE_TIMING)))
+$(eval $(call stage_rule,cts,global_route,$(STAGE_TIMING)))
+$(eval $(call stage_rule,global_route,detail_route,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage_rule,detail_route,eco,$(STAGE_TIMING)))
+$(eval $(call stage_rule,eco,fill))
+$(eval $(call stage_rule,fill,final))
+
+$(FLOW_DIR)/detail_route.odb: private THREADS = 8
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+# GDS with the cells' own layouts; the SRAMs have none and stay empty
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
+	$(GDS_PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --empty fakeram --top $(TOP) --output $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	tail -2 $(FLOW_DIR)/logs/gds.log
+
+# timing on the extracted layout, one corner a session
+define route_timing_rule
+$(FLOW_DIR)/reports/route_$(1)_$(2).timing: $(FLOW_DIR)/final.odb $(call stamp,route_timing,flow/route_timing.tcl $(FLOW_SETTINGS) $(STAGE_TIMING))
+	MODE=$(1) CORNER=$(2) $(PNR) flow/route_timing.tcl > $(FLOW_DIR)/logs/route_timing_$(1)_$(2).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/route_timing_$(1)_$(2).log; rm -f $$@; exit 1; }
+	grep -h "setup WNS" $(FLOW_DIR)/logs/route_timing_$(1)_$(2).log
+endef
+ROUTE_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/route_$(mode)_$(corner).timing))
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call route_timing_rule,$(mode),$(corner)))))
+
 # constraint checks and placed timing, at the slow corner in both modes
 define timing_rule
 $(FLOW_DIR)/reports/$(1)_$(2).timing: $(FLOW_DIR)/$(1).odb $(call stamp,timing,flow/timing.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT))
@@ -61,12 +93,24 @@ $(foreach stage,global_place detail_place,$(foreach mode,func shift,$(eval $(cal
 $(FLOW_DIR)/reports/global_place_shift.timing: $(FLOW_DIR)/reports/global_place_func.timing
 $(FLOW_DIR)/reports/detail_place_shift.timing: $(FLOW_DIR)/reports/detail_place_func.timing
 
-.PHONY: floorplan gpl place picture check-floorplan
+.PHONY: floorplan gpl place cts route eco final gds route-timing picture check-floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 gpl: $(FLOW_DIR)/reports/global_place_func.timing $(FLOW_DIR)/reports/global_place_shift.timing
 
 place: $(FLOW_DIR)/reports/detail_place_func.timing $(FLOW_DIR)/reports/detail_place_shift.timing
+
+cts: $(FLOW_DIR)/cts.odb
+
+route: $(FLOW_DIR)/detail_route.odb
+
+eco: $(FLOW_DIR)/eco.odb
+
+final: $(FLOW_DIR)/final.odb
+
+route-timing: $(ROUTE_TIMING)
+
+gds: $(FLOW_DIR)/final.gds route-timing
 
 PICTURE_WIDTH ?= 960
 picture: $(FLOW_DIR)/tcr_placed.png
@@ -180,3 +224,128 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# hand-off views
+# They are written from the final database. A trial on an earlier stage names it in
+# VIEWS_DB and passes VIEWS_EXTRACT_OPTIONS=-allow_connection_faults, and VIEWS_CLOCKS=ideal
+# before the tree. Its read back can fail on nets that have no wires yet.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_DB ?= $(FLOW_DIR)/final.odb
+VIEWS_GDS ?= $(FLOW_DIR)/final.gds
+VIEWS_PIN_ORDER ?= $(FLOW_DIR)/pin_order.txt
+VIEWS_CLOCKS ?= propagated
+VIEWS_EXTRACT_OPTIONS ?=
+VIEW_CORNERS := ss ff
+VIEW_ROLE_ss := slow
+VIEW_ROLE_ff := fast
+
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _lvs.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
+VIEWS_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+VIEWS := $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pin_order.txt
+
+VIEWS_ENV := TOP=$(TOP) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CLOCKS=$(VIEWS_CLOCKS) \
+  VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_ROLES="$(foreach corner,$(VIEW_CORNERS),$(VIEW_ROLE_$(corner)))"
+
+run_views = $(VIEWS_ENV) $(2) $(PNR) flow/$(1).tcl > $(VIEWS_WORK)/$(1)$(3).log 2>&1 \
+  || { tail -30 $(VIEWS_WORK)/$(1)$(3).log; rm -f $@; exit 1; }
+
+$(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/views_layout.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+	rm -f $(VIEWS_LAYOUT)
+	mkdir -p $(VIEWS_WORK)
+	$(call run_views,views_layout,VIEWS_EXTRACT_OPTIONS="$(VIEWS_EXTRACT_OPTIONS)")
+
+# The models come from a copy of the functional constraints without driving cells,
+# because a driver on the clock port can be counted into every arc, and the chip
+# brings its own.
+$(VIEWS_WORK)/$(TOP)_model.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# one session a corner, because a model written with several corners loaded takes
+# the slow clock-to-output at the fast corner too
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_model.sdc $(VIEWS_DB) flow/views_timing.tcl $(FLOW_SETTINGS)
+	$(call run_views,views_timing,VIEW_CORNER=$* VIEW_ROLE=$(VIEW_ROLE_$*) VIEW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc,_$*)
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_PIN_ORDER): $(FLOW_DIR)/pins.odb
+
+$(VIEWS_DIR)/$(TOP)_pin_order.txt: $(VIEWS_PIN_ORDER)
+	mkdir -p $(@D)
+	cp $< $@
+
+# read back
+$(VIEWS_WORK)/check.log: $(VIEWS) flow/views_check.tcl flow/views_gds.py
+	$(call run_views,views_check,,_run)
+	$(GDS_PYTHON) flow/views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --lef $(VIEWS_DIR)/$(TOP).lef \
+	  --top $(TOP) >> $(VIEWS_WORK)/views_check_run.log 2>&1 || { tail -5 $(VIEWS_WORK)/views_check_run.log; exit 1; }
+	grep '^views ' $(VIEWS_WORK)/views_check_run.log > $@
+
+.PHONY: views
+views: $(VIEWS_WORK)/check.log
+	cat $<
+
+# sign-off
+# The products of synthesis, layout, views, simulation and checks are removed and made
+# again from the RTL. Every configuration in signoff/ is then run in full, one after
+# another, and the project checks follow. A lock keeps a second sign-off from starting
+# on the same tree.
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
+SIGNOFF_INPUTS = $(shell python3 -c 'import sys, tomllib; \
+  print(" ".join(path for name in sys.argv[1:] for path in tomllib.load(open(name, "rb")).get("files", {}).values()))' \
+  $(SIGNOFF_CONFIGS))
+SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(SIM_DIR) $(CHECKS_DIR) $(STAMP_DIR) $(SIGNOFF_LOGS)
+
+# four jobs keep a whole run within the machine's memory
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-locked
+signoff:
+	mkdir -p $(BUILD) && flock --nonblock --conflict-exit-code 3 $(BUILD)/signoff.lock \
+	  $(MAKE) --no-print-directory signoff-locked \
+	  || { status=$$?; [ $$status -ne 3 ] || echo "sign-off: FAIL, another sign-off holds $(BUILD)/signoff.lock"; exit $$status; }
+
+signoff-locked:
+	rm -rf $(SIGNOFF_CLEAN)
+	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory synth gds views $(SIGNOFF_INPUTS) 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/rebuild.status; } | tee $(SIGNOFF_LOGS)/rebuild.log
+	for config in $(SIGNOFF_CONFIGS); do \
+	  log=$(SIGNOFF_LOGS)/$$(basename $$config .toml); \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/rebuild.status)" = 0 ]; then \
+	    { signoff run $$config -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $$log.status; } | tee $$log.log; \
+	  else \
+	    echo "not run, the rebuild failed" > $$log.log; echo 1 > $$log.status; \
+	  fi; \
+	done
+	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory checks 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks.status; } | tee $(SIGNOFF_LOGS)/checks.log
+	@status=0; open=0; \
+	echo; echo "sign-off summary"; \
+	rebuild=$$(cat $(SIGNOFF_LOGS)/rebuild.status); \
+	if [ "$$rebuild" = 0 ]; then echo "  rebuild: PASS"; \
+	else echo "  rebuild: FAIL, exit $$rebuild, see $(SIGNOFF_LOGS)/rebuild.log"; status=1; fi; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  log=$(SIGNOFF_LOGS)/$$(basename $$config .toml); \
+	  verdict=$$(grep '^SIGNOFF ' $$log.log | tail -1); \
+	  code=$$(cat $$log.status); \
+	  echo "  $$config: $${verdict:-$$(tail -1 $$log.log)}, exit $$code"; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) ;; \
+	    "SIGNOFF OPEN"*) open=1 ;; \
+	    *) status=1 ;; \
+	  esac; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
+	counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SIGNOFF_LOGS)/checks.log | tail -1); \
+	echo "  project checks: $${counts:-no count}, exit $$(cat $(SIGNOFF_LOGS)/checks.status)"; \
+	if grep -E ': FAIL' $(SIGNOFF_LOGS)/checks.log | sed 's/^/    /' | grep .; then status=1; fi; \
+	case "$$counts" in *" 0 failed") ;; *) status=1 ;; esac; \
+	[ "$$(cat $(SIGNOFF_LOGS)/checks.status)" = 0 ] || status=1; \
+	if [ $$status -ne 0 ]; then echo "  result: FAIL"; \
+	elif [ $$open -ne 0 ]; then echo "  result: OPEN, not signed off while items stand in the pending list"; \
+	else echo "  result: PASS"; fi; \
+	exit $$status

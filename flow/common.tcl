@@ -11,13 +11,22 @@ proc dbu {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    foreach lib $::env(SLOW_LIBS) {
-        read_liberty $lib
+    if {![llength $corners]} {
+        foreach lib $::env(SLOW_LIBS) {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env([string toupper $corner]_LIBS) {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -28,8 +37,8 @@ proc set_wire_parasitics {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc load_stage {name} {
-    read_libraries
+proc load_stage {name {corners {}}} {
+    read_libraries $corners
     read_db $::env(RESULTS)/$name.odb
     set_wire_parasitics
 }
@@ -41,6 +50,21 @@ proc save_stage {name} {
 proc report_file {name} {
     file mkdir $::env(RESULTS)/reports
     return $::env(RESULTS)/reports/$name
+}
+
+# Both modes in one session: func takes the scenes of define_corners, shift gets its own.
+# Read again after the tree, so that the port budgets follow it.
+proc read_modes {} {
+    set_mode func
+    read_constraints $::env(SDC_FUNC)
+    set first [expr {"shift" ni [get_modes]}]
+    set_mode shift
+    if {$first} {
+        define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+        define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+    }
+    read_constraints $::env(SDC_SHIFT)
+    set_mode func
 }
 
 # Every name in the SDC must match something, so the object queries are wrapped while

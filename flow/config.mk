@@ -27,3 +27,28 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFHQN* SDFL*
 # scan
 export SCAN_CHAINS := 8
 export LOCKUP_CELL := DLLx1_ASAP7_75t_R
+
+# clock tree
+export MIN_CLOCK_LAYER := M4
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW := 50
+export CLOCK_INSERTION_MAX := 350
+export CLOCK_SKEW_MAX := 80
+export PORT_REGISTER_OFFSET_MAX := 30
+
+# timing repair
+export SETUP_MARGIN := 15
+export HOLD_MARGIN := 5
+
+# routing
+export ROUTING_ADJUSTMENT := 0.25
+
+# fill, and the cells that the netlist for equivalence leaves out
+# each flavour has its own implant layer, and a gap takes fillers of its neighbours' flavour
+export FILL_CELLS := $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export PHYSICAL_ONLY_CELLS := $(FILL_CELLS) $(TAP_CELL)
+
+# eco on the routed database: slack below these is repaired
+export ECO_SETUP_MARGIN := 0
+export ECO_HOLD_MARGIN := 0

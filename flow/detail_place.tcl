@@ -5,6 +5,9 @@ read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# a buffer between every switching port and its logic
+buffer_ports
+
 # electrical repair, then a first pass on setup
 estimate_parasitics -placement
 repair_design

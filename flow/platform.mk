@@ -30,3 +30,7 @@ TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_R
 DRIVER_CELL := BUFx2_ASAP7_75t_R
+
+# cell layouts and the layer map for the GDS
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
