@@ -36,7 +36,7 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "tcr_tb",
-    "files": ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/tcr_model_pkg.sv", "tb/tcr_tb.sv"],
+    "files": ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/tcr_model_pkg.sv", "tb/tcr_tb_pkg.sv", "tb/tcr_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -1,10 +1,13 @@
 include = "signoff/tcr.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/tcr.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,36 @@
+Run records
+===========
+
+Each row is a run that decided something. Timing is at the slow corner with 5%
+derates and the uncertainty; before the clock tree the clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - d140193
+     - synthesis
+     - -72.5 (ideal, unplaced)
+     - -11,433
+     - not timed
+     - n/a
+     - n/a
+     - 7,280
+   * - `place-1 <place-1.rst>`_
+     - d140193
+     - detailed placement
+     - +37.8
+     - 0
+     - +0.2
+     - not routed
+     - n/a
+     - 8,108 before repair
