@@ -103,44 +103,61 @@ and is still to come.
 Hand-off views
 --------------
 
+The views are written from the final routed database, after the ECO and fill, by
+``make views``. It writes every file below into ``build/views`` and then reads them back
+in one session: the pins of the abstract, both timing models and the pin order are
+compared with the ports of the netlist, each SPEF is read on the linked netlist, both SDC
+files are read on it, and the GDS outline is compared with the abstract. A missing or
+extra pin, a loaded net without parasitics or a constraint that matches nothing stops the
+target. Each file can also be made alone by naming it as the target.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File in ``build/views``
      - Contents
-     - Status
-   * - Netlist
-     - gate-level Verilog of the block
-     - trial netlist of the first synthesis at this milestone, without scan
-       stitching
-   * - SDC
-     - constraints for ``func`` and ``shift``
-     - ``func`` at this milestone, ``shift`` to come
-   * - LEF
-     - abstract with the pins, the supply pins on M9 and the obstructions
-     - next milestone
-   * - Liberty
-     - timing model at the slow, typical and fast corners, with the port budgets
-     - next milestone
-   * - SPEF
-     - extracted parasitics of the routed block
-     - next milestone
    * - GDS
-     - the merged layout
-     - next milestone
+     - ``tcr.gds``
+     - the merged layout of ``make gds``, in which the SRAMs are empty cells
+   * - LEF
+     - ``tcr.lef``
+     - abstract with every signal pin, ``VDD`` and ``VSS`` on M9, and obstructions over
+       the whole die on every layer from M1 to M9
+   * - Liberty
+     - ``tcr_ss.lib``, ``tcr_ff.lib``
+     - timing model of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+       with the routed parasitics, the clock tree delays and the port checks
+   * - Netlist
+     - ``tcr.v``
+     - gate-level Verilog without taps, decaps and fill, for timing and equivalence
+   * - LVS netlist
+     - ``tcr_lvs.v``
+     - gate-level Verilog with every instance and the supply connections
+   * - SPEF
+     - ``tcr_ss.spef``, ``tcr_ff.spef``
+     - parasitics extracted from the routed database with the platform's rules
+   * - SDC
+     - ``tcr_func.sdc``, ``tcr_shift.sdc``
+     - the constraints of each mode as the layout used them after the clock tree
    * - Pin order
-     - the pins of each edge in order
-     - with the first placed layout
-   * - Sign-off reports
-     - sign-off in both modes at the slow and fast corners, the clock report, the
-       read latency simulation
-     - next milestone
+     - ``tcr_pin_order.txt``
+     - the pins of each edge in order, with layer and position in um
+
+Each timing model is written in a session that holds only its own corner, from a copy
+of the functional constraints without the ``set_driving_cell`` lines, so that no port
+driver of the block's own constraints enters the arcs. The model leaves out the
+bounded crossings between ``clk`` and ``pclk``, so it is tighter there than the block.
+The platform's extraction rules hold a single model, so both SPEF files come from the
+same extraction. The SDC files give times in ps and loads in fF. Their port delays count
+from a register clock pin at the block's mean clock arrival, which is how the port
+budgets are defined.
+
+The abstract blocks every layer over the whole die, M9 included, where it also covers
+the supply pins. A chip grid that lands on those pins sees the obstruction over them.
 
 Status
 ------
 
-This is the trial-netlist milestone. The block is delivered as RTL, its functional
-constraints and the netlist of the first synthesis, without stitched scan chains and
-without a layout. Routing, the clock tree, the GDS and sign-off are the next
-milestone, and every view and figure in these notes that depends on them is still to
-come. The block is not signed off.
+The block is routed and its views are written, but it is not signed off. The README
+gives the measured figures against the targets and the open items.

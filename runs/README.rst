@@ -34,3 +34,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - not routed
      - n/a
      - 8,108 before repair
+   * - `route-1 <route-1.rst>`_
+     - bf3a189
+     - GDS
+     - +31.0 (extracted, SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (router)
+     - 8,717
