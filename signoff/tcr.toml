@@ -1,13 +1,10 @@
 include = "signoff/tcr.limits.toml"
 design = "design.json"
 
-[vars]
-layout = "build/flow"
-
 [files]
 synth = "build/synth/tcr.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
