@@ -86,12 +86,14 @@ module tcr_latency_tb;
     if (dut.u_datapath.op_take === 1'b1 && accepted_edge >= 0 && taken_edge < 0) taken_edge = edges;
   end
 
+  // inputs change at the falling edge, away from the sampling edge
   task automatic write_entry(input int bank, input logic [95:0] value);
-    @(posedge clk);
-    coef_valid <= 1'b1;
-    coef_data <= make_write(bank, 0, 9, value, 21'h0);
+    @(negedge clk);
+    coef_valid = 1'b1;
+    coef_data = make_write(bank, 0, 9, value, 21'h0);
     do @(posedge clk); while (coef_ready !== 1'b1);
-    coef_valid <= 1'b0;
+    @(negedge clk);
+    coef_valid = 1'b0;
     store[bank] = value;
   endtask
 
@@ -103,10 +105,12 @@ module tcr_latency_tb;
     int waited;
     repeat (20) @(posedge clk);
     accepted_edge = -1;
-    req_valid <= 1'b1;
-    req_data <= request;
+    @(negedge clk);
+    req_valid = 1'b1;
+    req_data = request;
     do @(posedge clk); while (req_ready !== 1'b1);
-    req_valid <= 1'b0;
+    @(negedge clk);
+    req_valid = 1'b0;
     waited = 0;
     while (res_valid !== 1'b1 && waited < 200) begin
       @(posedge clk);

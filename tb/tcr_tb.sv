@@ -493,49 +493,47 @@ module tcr_tb;
   bit answer_error;
   bit answer_done;
   int apb_waits = 0;
+  int waits = 0;
 
-  initial begin
-    int waits;
+  always begin
+    wait (apb_pending);
+    if (!command_now) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= command_write;
+    apb_paddr <= command_address;
+    apb_pwdata <= command_write ? command_data : 32'($urandom);
+    apb_pstrb <= command_write ? command_strobe : 4'h0;
+    apb_pprot <= 3'($urandom);
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    answer_done = 1'b0;
+    answer_error = 1'b0;
+    answer_data = '0;
+    waits = 0;
     forever begin
-      wait (apb_pending);
-      if (!command_now) @(posedge pclk);
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= command_write;
-      apb_paddr <= command_address;
-      apb_pwdata <= command_write ? command_data : 32'($urandom);
-      apb_pstrb <= command_write ? command_strobe : 4'h0;
-      apb_pprot <= 3'($urandom);
       @(posedge pclk);
-      apb_penable <= 1'b1;
-      answer_done = 1'b0;
-      answer_error = 1'b0;
-      answer_data = '0;
-      waits = 0;
-      forever begin
-        @(posedge pclk);
-        if (!presetn) break;
-        if (apb_pready === 1'b1) begin
-          answer_data = apb_prdata;
-          answer_error = apb_pslverr;
-          answer_done = 1'b1;
-          break;
-        end
-        waits++;
-        if (waits == 2000) begin
-          fail($sformatf("APB access to %03h never completed", command_address));
-          break;
-        end
+      if (!presetn) break;
+      if (apb_pready === 1'b1) begin
+        answer_data = apb_prdata;
+        answer_error = apb_pslverr;
+        answer_done = 1'b1;
+        break;
       end
-      if (waits > apb_waits) apb_waits = waits;
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
-      apb_pwrite <= 1'($urandom);
-      apb_paddr <= 12'($urandom_range(0, 7) * 4);
-      apb_pwdata <= $urandom;
-      apb_pstrb <= 4'($urandom);
-      apb_pending = 1'b0;
+      waits++;
+      if (waits == 2000) begin
+        fail($sformatf("APB access to %03h never completed", command_address));
+        break;
+      end
     end
+    if (waits > apb_waits) apb_waits = waits;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'($urandom);
+    apb_paddr <= 12'($urandom_range(0, 7) * 4);
+    apb_pwdata <= $urandom;
+    apb_pstrb <= 4'($urandom);
+    apb_pending = 1'b0;
   end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -804,6 +802,15 @@ module tcr_tb;
     wait_request_ready();
     checks_on = 1'b1;
     cycles(4);
+  endtask
+
+  // The APB side sees the core in reset for a few pclk cycles after the reset ends.
+  task automatic wait_core_running();
+    logic [31:0] status;
+    bit error;
+    status = 32'h4;
+    for (int attempt = 0; attempt < 10 && status[2]; attempt++) apb_read(ADDR_STATUS, status, error);
+    check(!status[2], "STATUS.CORE_RESET still set well after the core reset");
   endtask
 
   task automatic wait_request_ready();
@@ -1253,6 +1260,7 @@ module tcr_tb;
     // register map
     expect_read(ADDR_ID, ID_VALUE, 1'b0, "ID");
     expect_read(12'h003, ID_VALUE, 1'b0, "ID with address bits 1:0 set");
+    expect_read(12'h01B, 32'h0, 1'b0, "STALLS with address bits 1:0 set");
     expect_read(ADDR_CTRL, 32'h1, 1'b0, "CTRL reset value");
     expect_read(ADDR_STATUS, 32'h3, 1'b0, "STATUS idle");
     read_counters("after reset");
@@ -1333,6 +1341,7 @@ module tcr_tb;
     #0.2;
     rst_n = 1'b1;
     wait_request_ready();
+    wait_core_running();
     read_counters("after the core reset");
     expect_read(ADDR_STATUS, 32'h3, 1'b0, "STATUS after the core reset");
     queue_requests(12, 0, 0, 1, 0, 0, 0, 32);
@@ -1343,25 +1352,33 @@ module tcr_tb;
     read_counters("traffic after the core reset");
 
     // an access in flight when the core reset asserts completes as if started in reset
-    for (int round = 0; round < 5; round++) begin
+    // A read that ends before the reset asserts is an ordinary read.
+    for (int round = 0; round < 10; round++) begin
+      real delays [6] = '{0.3, 2.0, 1.1, 1.1, 5.0, 9.0};
       real delay;
+      realtime fall;
       logic [11:0] address;
-      delay = round == 0 ? 0.3 : (round == 1 ? 2.0 : 1.1);
+      logic [31:0] written;
+      delay = round < 6 ? delays[round] : 1.1 + 5.0 * (round - 6);
       address = round == 1 ? ADDR_ERR : (round == 3 ? ADDR_STATUS : ADDR_QUADS);
+      written = {16'h0, 8'(8'h21 + round), 7'h0, 1'(round)};
       fork
-        if (round == 4) write_ctrl(32'h0000_2101, 4'hF);
+        if (round >= 6) write_ctrl(written, 4'hF);
         else apb_access(1'b0, address, '0, 4'h0, value, error, done);
         begin
           wait (apb_psel && apb_penable);
           #(delay);
           rst_n = 1'b0;
+          fall = $realtime;
         end
       join
-      if (round < 4) begin
-        check(done && error == (round < 3) && value == (round < 3 ? 32'h0 : 32'h4),
+      if (round < 6 && $realtime > fall + 3 * period_ns) begin
+        check(done && error == (round != 3) && value == (round != 3 ? 32'h0 : 32'h4),
               $sformatf("read of %03h in flight at the core reset gave %08h error %b", address, value, error));
+      end else if (round < 6) begin
+        check(done && !error, $sformatf("read of %03h ending as the core reset fell gave error", address));
       end else begin
-        expect_read(ADDR_CTRL, 32'h0000_2101, 1'b0, "CTRL written as the core reset asserted");
+        expect_read(ADDR_CTRL, written, 1'b0, "CTRL written as the core reset asserted");
       end
       repeat (2) @(posedge pclk);
       expect_read(ADDR_STATUS, 32'h4, 1'b0, "STATUS in core reset");
@@ -1369,7 +1386,7 @@ module tcr_tb;
       #0.45;
       rst_n = 1'b1;
       wait_request_ready();
-      if (round == 4) begin
+      if (round >= 6) begin
         queue_requests(8, 0, 0, 1, 0, 0, 0, 32);
         queue_spans(8, 0, 64, 16);
       end
