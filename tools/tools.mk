@@ -66,26 +66,31 @@ tests/cases/tcr_model_vectors.svh: tests/model/tcr_model_vectors.py
 	python3 $<
 
 # equivalence of a netlist with the RTL
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQUIV_SCAN ?= 0
 EQUIV_WALL := 1800
 EQUIV_THREADS := 4
+EQUIV_LIST := $(subst $(space),$(comma)$(space),$(SYNTH_LIBS:%='%'))
 
-# after stitching, scan_en is held low and the scan outputs leave both designs
+# the proof is of functional mode, so test_mode is held low; after stitching scan_en is held
+# low too and the scan outputs leave both designs
 ifeq ($(EQUIV_SCAN),1)
-EQUIV_CONSTANTS := scan_en: 0
+EQUIV_CONSTANTS := test_mode: 0, scan_en: 0
 EQUIV_REMOVED_PORTS := scan_out
 else
-EQUIV_CONSTANTS :=
+EQUIV_CONSTANTS := test_mode: 0
 EQUIV_REMOVED_PORTS :=
 endif
+
+# The job names both resets and holds them for eight ticks of each clock (reset_cycles in
+# tools/equiv.yaml), since the registers see a pin only after its synchronizer and two flops.
 
 # where the reference holds undriven nets, x or full and parallel cases, an x of the RTL may
 # take any value in the netlist, so the job gets golden_x: dont_care and the findings are shown
 EQUIV_LOOSE := ^(x|undriven|full_case|parallel_case)[[:space:]]
 
-.PHONY: equiv
+.PHONY: equiv equiv-final
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -96,12 +101,33 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	cp -rL $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	golden_x=free; \
 	if grep -E '$(EQUIV_LOOSE)' $(EQUIV_DIR)/in/reference.findings; then golden_x=dont_care; fi; \
-	TOP=$(TOP) EQUIV_LIBS="$(subst $(space),$(comma)$(space),$(SYNTH_LIBS:%='%'))" \
+	TOP=$(TOP) EQUIV_LIBS="$(EQUIV_LIST)" \
 	EQUIV_GOLDEN_X=$$golden_x EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
 	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(EQUIV_THREADS) \
 	envsubst < tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h Verdict eqcheck.out; exit $$status
+
+# The routed netlist is proved in two jobs: against the RTL from reset, and against the
+# stitched netlist register by register, since the layout keeps every register name. Neither
+# netlist is remade here, because a stale synthesis stamp would otherwise rerun the flow.
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+EQUIV_STITCHED = $(FLOW_DIR)/scan_stitch.v
+EQUIV_ROUTED = $(FLOW_DIR)/final.v
+
+equiv-final:
+	@test -f $(EQUIV_ROUTED) -a -f $(EQUIV_STITCHED) -a -d $(SYNTH_DIR)/stages \
+	  || { echo "equiv-final: FAIL, no $(EQUIV_ROUTED), $(EQUIV_STITCHED) or $(SYNTH_DIR)/stages"; exit 1; }
+	rm -rf $(EQUIV_FINAL_DIR)/registers
+	mkdir -p $(EQUIV_FINAL_DIR)/registers/in
+	cp $(EQUIV_STITCHED) $(EQUIV_FINAL_DIR)/registers/in/stitched.v
+	cp $(EQUIV_ROUTED) $(EQUIV_FINAL_DIR)/registers/in/netlist.v
+	TOP=$(TOP) EQUIV_LIBS="$(EQUIV_LIST)" EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(EQUIV_THREADS) \
+	envsubst < tools/equiv_registers.yaml > $(EQUIV_FINAL_DIR)/registers/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)/registers) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h Verdict eqcheck.out; exit $$status
+	$(MAKE) --no-print-directory -o $(EQUIV_ROUTED) -o $(SYNTH_DIR)/$(TOP).v equiv \
+	  EQUIV_NETLIST=$(EQUIV_ROUTED) EQUIV_SCAN=1 EQUIV_DIR=$(EQUIV_FINAL_DIR)/rtl
 
 # place and route, and pictures
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
