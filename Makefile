@@ -302,6 +302,7 @@ SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(SIM_DIR) $(CHECKS_DIR) 
 
 # four jobs keep a whole run within the machine's memory
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-locked
 signoff:
@@ -316,7 +317,7 @@ signoff-locked:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  log=$(SIGNOFF_LOGS)/$$(basename $$config .toml); \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/rebuild.status)" = 0 ]; then \
-	    { signoff run $$config -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $$log.status; } | tee $$log.log; \
+	    { signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $$log.status; } | tee $$log.log; \
 	  else \
 	    echo "not run, the rebuild failed" > $$log.log; echo 1 > $$log.status; \
 	  fi; \

@@ -417,7 +417,8 @@ Otherwise, with Lmax the largest L,
 
     λ = 16 Lmax + lod_bias + 32 CTRL.LOD_OFFSET   (in units of 2^-8)
 
-and ``lod`` is floor(λ / 32), saturated to the range -128 to 127.
+and ``lod`` is floor(λ / 32), saturated to the range -128 to 127. The other terms of
+λ are multiples of 16, so the four lowest bits of ``lod_bias`` never change ``lod``.
 
 Ordering and throughput
 -----------------------

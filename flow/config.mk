@@ -2,6 +2,9 @@
 export CORE_UTILIZATION := 52
 export CORE_ASPECT := 1.6
 export CORE_MARGIN := 1.08
+# outline frozen at RTL freeze, from 52% utilization of the frozen netlist at 1.6:1
+export CORE_WIDTH := 225.504
+export CORE_HEIGHT := 140.940
 export FIELD_OFFSET := 4.0
 # a 15.3 um pin channel leaves rows of just over 14 um inside the halos, the
 # narrowest that still get taps

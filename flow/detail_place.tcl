@@ -5,12 +5,20 @@ read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The test controls are constant under each mode's case analysis, and the buffering
+# and electrical repair pass over constant nets, which left test_mode's fanout over
+# the slew limit. They are repaired with the case analysis lifted, then it is set
+# again for the timing repair.
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
+
 # a buffer between every switching port and its logic
 buffer_ports
 
 # electrical repair, then a first pass on setup
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_controls
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -38,6 +38,12 @@ set core_area [expr {($cell_area + $scan_area + $macro_area) / ($::env(CORE_UTIL
 set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $::env(CORE_ASPECT) / $site_width) * $site_width}]
+
+# the outline frozen with the RTL overrides the one computed from this netlist
+if {$::env(CORE_WIDTH) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -33,7 +33,7 @@ verdict() {
 }
 
 signoff_function() {
-    signoff run signoff/tcr.toml --only lock,design,bench,mutants -j "$THREADS" \
+    signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants -j "$THREADS" \
         --out build/signoff/ci_function > "$log_dir/signoff_function.out" 2>&1
     cat "$log_dir/signoff_function.out"
     verdict "$log_dir/signoff_function.out"
