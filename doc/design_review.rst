@@ -9,7 +9,7 @@ the plan, the interface specification or the microarchitecture.
 Tests named +test=NAME are runs of the top-level testbench, and every one of them
 checks each result against the reference model. The model's own self-check runs
 before them. The latency testbench (``tcr_latency_tb``) reads every bank and checks
-the fixed read latency. The last column says when the test or run is available.
+the fixed read latency. The last column gives the outcome of that test or run at commit 363f507.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ the fixed read latency. The last column says when the test or run is available.
      - Failing case
      - Fix
      - Covered by
-     - When
+     - Outcome
    * - R1
      - high
      - With ``res_ready`` low across a tile swap, the last requests of tile T wait
@@ -29,7 +29,7 @@ the fixed read latency. The last column says when the test or run is available.
      - Requests and writes are ordered by acceptance within each tile buffer, so a
        request reads exactly the writes accepted before it or in the same cycle.
      - +test=ordering
-     - this milestone
+     - passes
    * - R2
      - medium
      - After an idle period, requests naming the same slots issued on consecutive
@@ -38,7 +38,7 @@ the fixed read latency. The last column says when the test or run is available.
      - Quads issue at least 4/``LANES`` clocks apart, every read of a quad stays in
        one issue cycle, and a write never takes a read's cycle.
      - +test=ordering, ``tcr_latency_tb``
-     - this milestone
+     - passes
    * - R3
      - high
      - At four lanes every bank that a quad names is read in every cycle. Setup
@@ -48,7 +48,7 @@ the fixed read latency. The last column says when the test or run is available.
        into the other buffer at the North port's full rate.
      - +test=workload (``clocks_per_quad``, held to the specification's goal of at
        most 4 clocks times lanes)
-     - this milestone
+     - passes
    * - R4
      - high
      - With ``res_ready`` registered and the last stage group's enable a register,
@@ -57,7 +57,7 @@ the fixed read latency. The last column says when the test or run is available.
      - The skid buffer's depth is derived from the round trip at the highest result
        rate, two entries at two lanes (plan, section East port).
      - +test=backpressure, +test=stall_random
-     - this milestone
+     - passes
    * - R5
      - medium
      - With the face comparison after the reciprocal array, a divergence was found
@@ -67,7 +67,7 @@ the fixed read latency. The last column says when the test or run is available.
        after its pixel, and the comparison is masked while the stage is held.
      - +test=cube (back-to-back spanning quads under back-pressure), +test=workload
        (``span_clocks_per_quad``)
-     - this milestone
+     - passes
    * - R6
      - high
      - A toggle-qualified configuration crossing sees no edge after two writes. After
@@ -78,7 +78,7 @@ the fixed read latency. The last column says when the test or run is available.
        core asks again after its own.
      - +test=core_reset, +test=apb_reset (each after one and after two configuration
        writes)
-     - this milestone
+     - passes
    * - R7
      - high
      - A core reset held with ``res_ready`` low left the stage-group clock gates
@@ -87,7 +87,8 @@ the fixed read latency. The last column says when the test or run is available.
      - The logic reset is ORed into every clock gate's enable.
      - +test=core_reset (pipeline full, ``res_ready`` low), four-state reset
        simulation
-     - this milestone, four-state simulation next milestone
+     - passes; the four-state reset simulation (``make xprop``) finds no unknown
+       control output and no stale result
    * - R8
      - medium
      - The synchronizer's output reached thousands of registers over about 100 ps
@@ -97,7 +98,7 @@ the fixed read latency. The last column says when the test or run is available.
        data. Station enables are reset and their address and data registers are not.
      - +test=core_reset (resets at varied phases in mid-traffic, entries unchanged,
        an access in the first cycle after release)
-     - this milestone
+     - passes
    * - R9
      - medium
      - The plan allowed 740 ps of logic a stage, which assumes a 50 ps
@@ -107,7 +108,7 @@ the fixed read latency. The last column says when the test or run is available.
        unit, and port budgets are stated for inputs and outputs (plan, section Timing
        budgets).
      - first synthesis, placed timing at the slow corner (slack by stage)
-     - this milestone
+     - met: +37.8 ps after placement (place-1), +31.0 ps routed (route-1)
    * - R10
      - medium
      - With West port registers at 270 ps, North at 300 and East at 340, the tree
@@ -116,7 +117,8 @@ the fixed read latency. The last column says when the test or run is available.
      - The port registers of all four edges are held within 30 ps of the mean arrival
        at every corner (plan, section Clock tree).
      - clock report after clock tree synthesis, sign-off clock check
-     - next milestone
+     - passes; port registers within 8.3 ps of the mean at SS and 6.6 ps at FF
+       (route-1)
    * - R11
      - medium
      - The operand buffer of four 384-bit entries, about 1,540 flops or 2,500 cells,
@@ -124,7 +126,7 @@ the fixed read latency. The last column says when the test or run is available.
      - The row is in the table and the other units are rebalanced to 50,000 (plan,
        section Units and planned cells).
      - first synthesis (cells by unit, ``LANES`` rule)
-     - this milestone
+     - 3,535 cells in the operand buffer, 47,522 in all, ``LANES`` stays 2 (synth-1)
    * - S1
      - high
      - With ``res_ready`` registered at the port, the skid buffer learns of a
@@ -136,7 +138,7 @@ the fixed read latency. The last column says when the test or run is available.
        copy that stops the stage groups is registered (``adv``).
      - +test=backpressure (a plain valid/ready consumer, every transfer counted
        once), +test=stall_random
-     - this milestone
+     - passes
    * - S2
      - high
      - With ``rst_n`` falling a few picoseconds before an edge, ``req_ready``,
@@ -149,7 +151,7 @@ the fixed read latency. The last column says when the test or run is available.
      - +test=core_reset (``rst_n`` falling a few picoseconds before a ``clk`` edge,
        with an assertion that the handshake outputs change only just after a rising
        edge), placed timing with the reset path timed as data
-     - this milestone
+     - passes
    * - S3
      - high
      - The ports opened one clock before the logic left reset. A write held valid
@@ -160,4 +162,4 @@ the fixed read latency. The last column says when the test or run is available.
        released, so the first possible transfer falls one edge later and is kept.
      - +test=core_reset (``coef_valid`` held through the reset, the first write
        accepted after it read back), +test=apb_reset
-     - this milestone
+     - passes

@@ -58,7 +58,7 @@ and ideal clocks:
      - 0
      - -5.1 ps
 
-The placed timing meets the milestone's bound of -45 ps with 83 ps to spare after
+The placed timing is within 5% of the period (-45 ps) with 83 ps to spare after
 the placement repair. The worst func paths lie in the datapath: the reciprocal's
 lookup into its first Newton-Raphson product, the quad collector into the LOD's
 magnitude stage, and the iterator output into the replay flags. The hold misses in
