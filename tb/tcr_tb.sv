@@ -117,6 +117,11 @@ module tcr_tb;
   bit known [8][2][128];
   int recent_writes[$];
 
+  // an entry that may hold either its mirror value or this other one
+  int either_buffer = -1;
+  int either_entry = -1;
+  logic [95:0] either_value;
+
   // configuration that the core holds; either one while a change is in flight
   config_t config_now = CONFIG_DEFAULT;
   config_t config_other = CONFIG_DEFAULT;
@@ -296,6 +301,8 @@ module tcr_tb;
   function automatic void take_request(input logic [63:0] request);
     expected_t item;
     logic [287:0] other;
+    logic [7:0] banks;
+    logic [95:0] kept [8];
     int replays;
     bit nonfinite;
     item.request = request;
@@ -310,6 +317,16 @@ module tcr_tb;
     item.replays_b = item.replays_a;
     item.nonfinite_b = item.nonfinite_a;
     if (config_either) predict(request, config_other, item.result_b, item.replays_b, item.nonfinite_b);
+    if (!config_either && request_buffer(request) == either_buffer && request_primitive(request) == either_entry) begin
+      banks = request_banks(request);
+      for (int bank = 0; bank < 8; bank++) begin
+        kept[bank] = store[bank][either_buffer][either_entry];
+        if (banks[bank]) store[bank][either_buffer][either_entry] = either_value;
+      end
+      predict(request, config_now, item.result_b, item.replays_b, item.nonfinite_b);
+      for (int bank = 0; bank < 8; bank++) store[bank][either_buffer][either_entry] = kept[bank];
+      item.either = 1'b1;
+    end
     if (request_mode(request) == 3) seen_reserved = 1'b1;
     item.first_after_core_reset = after_core_reset;
     item.first_after_apb_reset = after_apb_reset && !config_either;
@@ -901,6 +918,15 @@ module tcr_tb;
     expect_write(ADDR_ERR, 32'h1, 4'hF, 1'b0, "ERR.MODE clear");
     seen_reserved = 1'b0;
     expect_read(ADDR_ERR, {30'h0, seen_nonfinite, 1'b0}, 1'b0, "ERR after clearing MODE");
+
+    // a reserved request right after the clear has completed must set MODE again
+    request_gap = 0;
+    expect_write(ADDR_ERR, 32'h1, 4'hF, 1'b0, "ERR.MODE clear before a reserved request");
+    queue_requests(1, 0, 0, 0, 1, -1, 0, 32);
+    drain();
+    settle();
+    check(seen_reserved, "bench: the reserved request was not accepted");
+    read_counters("reserved request after the clear");
   endtask
 
   task automatic test_cube();
@@ -1169,6 +1195,44 @@ module tcr_tb;
     drain();
     settle();
     read_counters("end of the reset run");
+
+    test_mode_write();
+    read_counters("after the test mode writes");
+  endtask
+
+  // A write accepted while test_mode is 1 may be lost, but never half performed. Each
+  // request reads one bank, so its result shows whether that bank kept a mix.
+  task automatic test_mode_write();
+    logic [95:0] old_entry;
+    logic [95:0] new_entry;
+    int entry;
+    entry = 31;
+    old_entry = make_entry(8'd130, 32'h0123_4567, 28'h001_2345, 28'h002_3456);
+    new_entry = make_entry(8'd131, 32'h0765_4321, 28'h003_4567, 28'h004_5678);
+    for (int bank = 0; bank < 8; bank++) queue_write(bank, 0, entry, old_entry);
+    settle();
+
+    @(posedge clk);
+    test_mode <= 1'b1;
+    cycles(4);
+    for (int bank = 0; bank < 8; bank++) queue_write(bank, 0, entry, new_entry);
+    drain();
+    cycles(20);
+    test_mode <= 1'b0;
+    cycles(4);
+
+    for (int bank = 0; bank < 8; bank++) store[bank][0][entry] = old_entry;
+    either_buffer = 0;
+    either_entry = entry;
+    either_value = new_entry;
+    for (int bank = 0; bank < 8; bank++) begin
+      request_queue.push_back(make_request(take_tag(), 0, entry, 0, bank, bank, 0, 0, bank, 3, 6, 6, 0));
+    end
+    settle();
+    either_buffer = -1;
+    either_entry = -1;
+    for (int bank = 0; bank < 8; bank++) queue_write(bank, 0, entry, random_entry());
+    settle();
   endtask
 
   // the traffic of one APB reset round: a few random quads, then spanning quads
