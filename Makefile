@@ -93,7 +93,7 @@ $(foreach stage,global_place detail_place,$(foreach mode,func shift,$(eval $(cal
 $(FLOW_DIR)/reports/global_place_shift.timing: $(FLOW_DIR)/reports/global_place_func.timing
 $(FLOW_DIR)/reports/detail_place_shift.timing: $(FLOW_DIR)/reports/detail_place_func.timing
 
-.PHONY: floorplan gpl place cts route eco final gds route-timing picture check-floorplan
+.PHONY: floorplan gpl place cts route eco final gds route-timing picture picture-routed check-floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 gpl: $(FLOW_DIR)/reports/global_place_func.timing $(FLOW_DIR)/reports/global_place_shift.timing
@@ -118,6 +118,12 @@ picture: $(FLOW_DIR)/tcr_placed.png
 $(FLOW_DIR)/tcr_placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/detail_place.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+picture-routed: $(FLOW_DIR)/tcr_routed.png
+
+$(FLOW_DIR)/tcr_routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	DEF=$(FLOW_DIR)/final.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
 
 CHECK_DEF ?= $(FLOW_DIR)/detail_place.def
 

@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Each row is a run that decided something. Timing is at the slow corner with 5%
+Each row is a run that decided something. `freeze <freeze.rst>`_ records the RTL freeze and its outline. Timing is at the slow corner with 5%
 derates and the uncertainty; before the clock tree the clocks are ideal.
 
 .. list-table::
@@ -43,3 +43,21 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0
      - 0 (router)
      - 8,717
+   * - `signoff-1 <signoff-1.rst>`_
+     - e36077f
+     - full sign-off, FAIL
+     - +27.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,896
+   * - `signoff-2 <signoff-2.rst>`_
+     - 363f507
+     - full sign-off, PASS
+     - +34.8
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 8,880
