@@ -372,7 +372,12 @@ RTL and the layout the same ports.
 
 ``test_mode`` bypasses the reset synchronizers, drives the test enable of every clock
 gate and holds every SRAM's chip enable low. The macros are therefore not written or
-read in test mode and are not covered by scan.
+read in test mode and are not covered by scan. The four synchronizer flops of the two
+reset synchronizers clear asynchronously, and the kit has no scan flop with an
+asynchronous clear, so they stay out of the chains. Every other flop of both domains
+is on a chain: 11,349 flops in chains of 1,418 and 1,419 in the run signoff-2, with
+lockup latches on the three chains that pass from the ``pclk`` flops to the ``clk``
+flops.
 
 Power grid
 ----------
