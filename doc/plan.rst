@@ -375,7 +375,7 @@ gate and holds every SRAM's chip enable low. The macros are therefore not writte
 read in test mode and are not covered by scan. The four synchronizer flops of the two
 reset synchronizers clear asynchronously, and the kit has no scan flop with an
 asynchronous clear, so they stay out of the chains. Every other flop of both domains
-is on a chain: 11,349 flops in chains of 1,418 and 1,419 in the run signoff-2, with
+is on a chain: 11,351 flops in chains of 1,418 and 1,419 in the run signoff-2, with
 lockup latches on the three chains that pass from the ``pclk`` flops to the ``clk``
 flops.
 
