@@ -43,6 +43,15 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0
      - 0 (router)
      - 8,717
+   * - `rtl-timing-1 <rtl-timing-1.rst>`_
+     - not committed
+     - synthesis
+     - -20.9 (ideal, unplaced)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - not adopted
    * - `signoff-1 <signoff-1.rst>`_
      - e36077f
      - full sign-off, FAIL
