@@ -60,7 +60,7 @@ Notes on the checks:
   was reverted (run route-1).
 - Placement's repair leaves most cells RVT (73%), which the plan allows for leakage.
 
-Open items would stand in `signoff/pending` and `tb/pending`; both are empty. Run
+Open items would stand in `signoff/pending`, which is empty; sign-off takes one list of open items, so there is no `tb/pending`. Run
 records are in `runs/`.
 
 ## Layout of the repository
