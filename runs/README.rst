@@ -70,3 +70,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0
      - 0
      - 8,880
+   * - `signoff-3 <signoff-2.rst>`_
+     - 20d40c3
+     - full sign-off, PASS
+     - +34.8
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 8,880

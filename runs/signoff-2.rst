@@ -60,3 +60,23 @@ margin of 5 ps did not fully keep after extraction. The mutants that survive (20
 27 of the default draw) change no port in any cycle; 22 was answered by a new test
 after this run. The SRAM timing rests on the kit's typical-only view with a 10%
 derate, so every path through a macro is an estimate.
+
+signoff-3, the same on commit 20d40c3
+-------------------------------------
+
+After the testbench gained two cases and the open-items list was settled, a second
+clean rebuild of commit 20d40c3 gave the same figures and, with runs/signoff.csv
+committed, the record check too:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+         note: survivor 20 (all): rtl/tcr_cube_front.sv:38: ... 'valid && cube' ...
+         note: survivor 27 (all): rtl/tcr_datapath.sv:111: ... '!rst', in the logic of u_datapath.op_take
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS tcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     project checks: 32 passed, 0 failed, exit 0
+     result: PASS
+
+Coverage was 99.9% of lines and 99.2% of branches, and 28 of 30 mutants were caught
+with 20 of 20 in control logic.

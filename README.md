@@ -16,9 +16,10 @@ central channel and the east region, and the signal wires on M2 to M7.
 
 ## Status
 
-One clean rebuild of commit 363f507 by `make signoff` gave **SIGNOFF PASS** in both
-modes at SS, TT and FF, and all 32 project checks passed (run signoff-2). Later
-commits change only the testbench, the documents and the run records. The RTL is
+A clean rebuild of commit 20d40c3 by `make signoff` gave **SIGNOFF PASS** in both
+modes at SS, TT and FF, with every figure within 2% of the recorded ones, and all 32
+project checks passed (run signoff-3, recorded with signoff-2). Later commits change
+only the documents and the run records. The RTL is
 frozen at commit fd3979b with the outline below (runs/freeze.rst). Figures come
 from signoff-2 unless a row says otherwise.
 
