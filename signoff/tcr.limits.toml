@@ -82,3 +82,10 @@ max = 4.0
 figure = "span_clocks_times_lanes"
 value = "bench_span_clocks_per_quad * bench_lanes"
 max = 8.0
+
+# outline fixed at RTL freeze: 52% utilization at 1.6:1 of the frozen netlist,
+# die 227.664 x 143.100 um
+[[goal]]
+figure = "die_area_um2"
+min = 32578.0
+max = 32579.5
