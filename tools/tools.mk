@@ -55,6 +55,30 @@ $(SIM_DIR)/latency.log: $(RTL_FILES) $(LATENCY_FILES)
 	$(call run_poppy,--top tcr_latency_tb $(RTL_FILES) $(LATENCY_FILES))
 	tail -5 $@
 
+# every testbench run again with a random extra edge in each synchronizer
+# A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL.
+JITTER_SEEDS := 1 2 3
+JITTER_RTL ?= $(RTL_FILES)
+JITTER_DIR ?= $(SIM_DIR)/jitter
+
+.PHONY: sim-jitter
+sim-jitter: $(JITTER_RTL) $(BENCH_FILES)
+	@mkdir -p $(JITTER_DIR)
+	@status=0; \
+	for test in $(BENCH_TESTS); do \
+	  for seed in $(JITTER_SEEDS); do \
+	    log=$(JITTER_DIR)/$$test.$$seed.log; \
+	    if poppy sim --threads 1 --seed $$seed --timescale $(BENCH_TIMESCALE) --cache $(JITTER_DIR)/cache \
+	         -DTCR_SYNC_JITTER --top $(BENCH_TOP) $(JITTER_RTL) $(BENCH_FILES) +test=$$test +seed=$$seed \
+	         > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log; then \
+	      echo "jitter $$test seed $$seed: PASS"; \
+	    else \
+	      echo "jitter $$test seed $$seed: FAIL, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
 model-check: $(SIM_DIR)/model.log
 
 $(SIM_DIR)/model.log: tb/tcr_model_pkg.sv tests/model/tcr_model_check.sv tests/cases/tcr_model_vectors.svh
