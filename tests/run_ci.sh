@@ -48,6 +48,7 @@ signoff_early() {
 
 run model_check make model-check
 run latency make sim-latency
+run synchronizer_jitter make sim-jitter
 run signoff_function signoff_function
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def
 run floorplan_targets make check-floorplan CHECK_DEF=build/flow/scan_stitch.def

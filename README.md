@@ -87,8 +87,9 @@ command is
 
     make test
 
-which runs the model self-check, the latency test, the testbench runs with coverage
-and mutants through `signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants`,
+which runs the model self-check, the latency test, every testbench run again with a
+random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3), the
+testbench runs with coverage and mutants through `signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement and scan stitching, the floorplan and scan target
 check, equivalence of the placed netlist with the RTL, and `signoff run --early` on
 the placed design. It ends with a line `N passed, M failed`. `.ci/run` installs what
