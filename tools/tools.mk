@@ -132,6 +132,16 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h Verdict eqcheck.out; exit $$status
 
+# proof that a mutant which survives the sign-off mutant check changes no port
+EQUIV_MUTANT_DIR ?= $(BUILD)/equiv_mutant
+MUTANT_SCOPE ?= units
+
+.PHONY: equiv-mutant
+equiv-mutant:
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_LIBS="$(EQUIV_LIST)" \
+	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_MUTANT_DIR=$(EQUIV_MUTANT_DIR) \
+	tools/equiv_mutant.sh $(MUTANT) $(MUTANT_SCOPE)
+
 # The routed netlist is proved in two jobs: against the RTL from reset, and against the
 # stitched netlist register by register, since the layout keeps every register name. Neither
 # netlist is remade here, because a stale synthesis stamp would otherwise rerun the flow.
