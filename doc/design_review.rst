@@ -11,6 +11,10 @@ checks each result against the reference model. The model's own self-check runs
 before them. The latency testbench (``tcr_latency_tb``) reads every bank and checks
 the fixed read latency. The last column gives the outcome of that test or run at commit 363f507.
 
+Rows M20, M27 and M103 are mutants that survived the sign-off mutant check, M20 and
+M27 in the default draw and M103 in the draw with seed 2. They are faults that the
+testbench did not catch, and their outcome is that of the commit that added them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 32 30 17 8
@@ -163,3 +167,40 @@ the fixed read latency. The last column gives the outcome of that test or run at
      - +test=core_reset (``coef_valid`` held through the reset, the first write
        accepted after it read back), +test=apb_reset
      - passes
+   * - M20
+     - none
+     - The cube front's replay flag takes ``valid`` as 1. The flag then also rises in
+       a stage slot without a pixel, from the mode and direction still held there.
+     - None needed. The hold, the replay count, the replay select and the quad
+       collection each read the flag only with the valid bit of their own stage.
+     - equivalence of the mutated RTL with the RTL from reset, at ``tcr`` and at
+       ``tcr_datapath`` (``make equiv-mutant MUTANT=20``)
+     - undecided, since the equivalence checker found neither a difference nor a
+       relation between the two in 7,200 s at ``tcr`` or 3,600 s at
+       ``tcr_datapath``. This is no proof, and the mutant still survives.
+   * - M27
+     - none
+     - ``op_take`` loses its ``!rst`` term, so the operand buffer can be popped and
+       the credits counted while the core reset is asserted.
+     - None needed. The reset clears the buffer's pointers and the credits at the
+       same edge, and the operand clock gate is enabled by the reset anyway. An
+       entry that the reset leaves stale is written again before it is read.
+     - equivalence from reset, with the changed line and ``op_valid`` free, of each
+       reader of ``op_take``: the operand buffer with the clock gate's enable, and
+       the sequencer (``make equiv-mutant MUTANT=27``)
+     - proved, both units equivalent. The whole of ``tcr`` was undecided within
+       1,800 s.
+   * - M103
+     - medium
+     - The snapshot take ignores its acknowledge. The core then reloads the snapshot
+       at every edge while it sees the request, also while the APB side loads it,
+       so in silicon a counter can be read half old and half new.
+     - None in the RTL, which takes the snapshot once a request. The synchronizer
+       wrapper gained a simulation option that makes every crossing take two or
+       three edges at random, and CI runs the testbench with it.
+     - every +test=NAME run with the synchronizer option (``make sim-jitter``), seeds
+       1 to 3 in CI and 1 to 10 on a copy with the mutant
+     - not caught, since all 110 runs on the mutant pass with the option and
+       without it. The word loaded is still one that the core held during the
+       access, which the specification allows, so no port shows the fault in
+       simulation.

@@ -27,7 +27,8 @@ Units and modules
        the ``test_mode`` bypass
    * - ``tcr_sync``
      - several
-     - two-flop synchronizer for a level
+     - two-flop synchronizer for a level. With ``TCR_SYNC_JITTER`` defined, which only
+       simulation does, each change takes two or three edges at random.
    * - ``tcr_clock_gate``
      - several
      - wrapper of the kit's ICG cell

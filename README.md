@@ -54,8 +54,12 @@ Notes on the checks:
   choices, the two clocks' crossings and glitches unchecked and the macros compared
   at their pins. The routed netlist is proved equal to the stitched one register by
   register. The details are in `tools/README.rst`.
-- The hold slack at FF is thin (1.4 ps). The two mutants that survive the default
-  draw change no port in any cycle.
+- The hold slack at FF is thin (1.4 ps).
+- Two mutants survive the default draw of the mutant check. Mutant 27 is proved by
+  the equivalence checker to change no port, unit by unit. Mutant 20 is left
+  undecided by the checker, although every reader of the flag that it changes
+  qualifies the flag with a valid bit. A crossing mutant of another draw is caught by
+  no simulation. The design review lists all three.
 - Each bank's SRAM clock gate has its own branch of the tree, which shares only the
   upper levels with the bank's stations; a shared branch put the SRAMs 40 ps late and
   was reverted (run route-1).
