@@ -52,16 +52,17 @@ proc report_file {name} {
     return $::env(RESULTS)/reports/$name
 }
 
-# Both modes in one session: func takes the scenes of define_corners, shift gets its own.
-# Read again after the tree, so that the port budgets follow it.
-proc read_modes {} {
+# Both modes in one session: func takes the scenes of define_corners, shift gets its own
+# for each corner loaded. Read again after the tree, so that the port budgets follow it.
+proc read_modes {{corners {slow fast}}} {
     set_mode func
     read_constraints $::env(SDC_FUNC)
     set first [expr {"shift" ni [get_modes]}]
     set_mode shift
     if {$first} {
-        define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
-        define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+        foreach corner $corners {
+            define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIBS)
+        }
     }
     read_constraints $::env(SDC_SHIFT)
     set_mode func

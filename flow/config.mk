@@ -52,6 +52,7 @@ export ROUTING_ADJUSTMENT := 0.25
 export FILL_CELLS := $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export PHYSICAL_ONLY_CELLS := $(FILL_CELLS) $(TAP_CELL)
 
-# eco on the routed database: slack below these is repaired
-export ECO_SETUP_MARGIN := 0
-export ECO_HOLD_MARGIN := 0
+# eco on the routed database, one corner a session: hold at the fast corner, then
+# setup at the slow one, each repaired where it has less than this in hand
+export ECO_HOLD_MARGIN := 5
+export ECO_SETUP_MARGIN := 20

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage eco
+load_stage eco_setup
 
 # Every gap of every row gets a filler, so that no n-well is left without its tap.
 # Decap cells are left out, since they can break spacing to the routed wires.
