@@ -246,9 +246,9 @@ VIEW_CORNERS := ss ff
 VIEW_ROLE_ss := slow
 VIEW_ROLE_ff := fast
 
-VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _lvs.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.v _lvs.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
 VIEWS_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
-VIEWS := $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pin_order.txt
+VIEWS := $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_MODELS) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pin_order.txt
 
 VIEWS_ENV := TOP=$(TOP) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CLOCKS=$(VIEWS_CLOCKS) \
   VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_ROLES="$(foreach corner,$(VIEW_CORNERS),$(VIEW_ROLE_$(corner)))"
@@ -260,6 +260,10 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/views_layout.tcl $(FLOW_SETTINGS) $(SDC_FUNC
 	rm -f $(VIEWS_LAYOUT)
 	mkdir -p $(VIEWS_WORK)
 	$(call run_views,views_layout,VIEWS_EXTRACT_OPTIONS="$(VIEWS_EXTRACT_OPTIONS)")
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DB) flow/views_abstract.tcl $(FLOW_SETTINGS)
+	mkdir -p $(VIEWS_WORK)
+	$(call run_views,views_abstract)
 
 # The models come from a copy of the functional constraints without driving cells,
 # because a driver on the clock port can be counted into every arc, and the chip

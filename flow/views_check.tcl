@@ -39,6 +39,123 @@ if {[llength $lef_supplies] < 2} {
     fail "$views/$top.lef: supply pins [list $lef_supplies], expected power and ground"
 }
 
+proc overlap {box other} {
+    expr {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+        && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]}
+}
+
+set failed 0
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set obstructions [$abstract getObstructions]
+
+# supply pins free for the chip grid
+set shapes 0
+set supply_layers {}
+set covered {}
+foreach mterm [$abstract getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            incr shapes
+            set layer [$box getTechLayer]
+            lappend supply_layers [$layer getName]
+            foreach obstruction $obstructions {
+                if {[$obstruction getTechLayer] eq $layer && [overlap $box $obstruction]} {
+                    lappend covered [format "%s on %s at %g %g" [$mterm getName] [$layer getName] \
+                        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+                    break
+                }
+            }
+        }
+    }
+}
+if {!$shapes || [llength $covered]} {
+    puts "views abstract supply pins: FAIL, [llength $covered] of $shapes shapes of\
+        [join $lef_supplies { and }] under an obstruction, such as [lindex $covered 0]"
+    set failed 1
+} else {
+    puts "views abstract supply pins: PASS, $shapes shapes of [join $lef_supplies { and }]\
+        on [join [lsort -unique $supply_layers] { and }], none under an obstruction"
+}
+
+# the chip grid crosses the block on every layer above the signal layers
+set signal_level [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set open_layers {}
+set closed_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $signal_level} continue
+    set across [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
+    set extent [expr {$across eq "y" ? [$abstract getHeight] : [$abstract getWidth]}]
+    set spans {}
+    foreach obstruction $obstructions {
+        if {[$obstruction getTechLayer] eq $layer} {
+            lappend spans [list [$obstruction ${across}Min] [$obstruction ${across}Max]]
+        }
+    }
+    set free 0
+    set reached 0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        set free [expr {$free + max(0, $low - $reached)}]
+        set reached [expr {max($reached, $high)}]
+    }
+    set free [expr {$free + max(0, $extent - $reached)}]
+    set figure [format "%s open over %g of %g um" [$layer getName] [expr {double($free) / $dbu}] [expr {double($extent) / $dbu}]]
+    if {$free > 0} {
+        lappend open_layers $figure
+    } else {
+        lappend closed_layers $figure
+    }
+}
+if {[llength $closed_layers] || ![llength $open_layers]} {
+    puts "views abstract chip layers: FAIL, [join [concat $closed_layers $open_layers] {, }]"
+    set failed 1
+} else {
+    puts "views abstract chip layers: PASS, [join $open_layers {, }]"
+}
+
+# signal pins on the edge of their interface
+set interfaces {
+    west {req_*}
+    north {coef_*}
+    east {res_*}
+    south {apb_* scan_* test_mode clk rst_n pclk presetn}
+}
+set misplaced {}
+foreach name $lef_pins {
+    set edge ""
+    dict for {side patterns} $interfaces {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set edge $side
+            }
+        }
+    }
+    foreach mpin [[$abstract findMTerm $name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [[$box getTechLayer] getName]
+            set on_edge [switch $edge {
+                west { expr {[$box xMin] == 0} }
+                east { expr {[$box xMax] == [$abstract getWidth]} }
+                south { expr {[$box yMin] == 0} }
+                north { expr {[$box yMax] == [$abstract getHeight]} }
+                default { expr 0 }
+            }]
+            if {$layer ni {M4 M5} || !$on_edge} {
+                lappend misplaced [format "%s (%s, %s at %g %g)" $name [expr {$edge eq "" ? "no interface" : $edge}] \
+                    $layer [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+            }
+        }
+    }
+}
+if {[llength $misplaced]} {
+    puts "views abstract signal pins: FAIL, [llength $misplaced] shapes off M4 and M5 or off the edge\
+        of their interface, such as [join [lrange $misplaced 0 2] {, }]"
+    set failed 1
+} else {
+    puts "views abstract signal pins: PASS, [llength $lef_pins] pins on M4 or M5 at the edge of their interface"
+}
+
 # timing models, each beside its own corner's cells
 define_corners {*}$corners
 foreach corner $corners role $::env(VIEW_ROLES) {
@@ -122,3 +239,7 @@ foreach mode {func shift} {
 read_verilog $views/${top}_lvs.v
 link_design $top
 puts "views netlist ${top}_lvs.v: [llength [get_cells *]] cells"
+
+if {$failed} {
+    exit 1
+}

@@ -5,9 +5,6 @@ read_db $::env(VIEWS_DB)
 set top [[ord::get_db_block] getName]
 set views $::env(VIEWS_DIR)
 
-# abstract
-write_abstract_lef -bloat_occupied_layers $views/$top.lef
-
 # netlists
 # The LVS netlist keeps every instance and the supply connections. The other leaves out
 # taps, decaps and fill, which have no function, for equivalence and timing.
