@@ -274,7 +274,8 @@ $(VIEWS_WORK)/$(TOP)_model.sdc: $(SDC_FUNC)
 
 # one session a corner, because a model written with several corners loaded takes
 # the slow clock-to-output at the fast corner too
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_model.sdc $(VIEWS_DB) flow/views_timing.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_WORK)/$(TOP)_model.sdc $(VIEWS_DB) \
+  flow/views_timing.tcl $(FLOW_SETTINGS)
 	$(call run_views,views_timing,VIEW_CORNER=$* VIEW_ROLE=$(VIEW_ROLE_$*) VIEW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc,_$*)
 
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
@@ -287,12 +288,13 @@ $(VIEWS_DIR)/$(TOP)_pin_order.txt: $(VIEWS_PIN_ORDER)
 	mkdir -p $(@D)
 	cp $< $@
 
-# read back
-$(VIEWS_WORK)/check.log: $(VIEWS) flow/views_check.tcl flow/views_gds.py
+# read back, and the slow model against the port budgets in its header
+$(VIEWS_WORK)/check.log: $(VIEWS) flow/views_check.tcl flow/views_budgets.tcl flow/views_gds.py
 	$(call run_views,views_check,,_run)
+	$(call run_views,views_budgets,VIEW_CORNER=ss)
 	$(GDS_PYTHON) flow/views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --lef $(VIEWS_DIR)/$(TOP).lef \
 	  --top $(TOP) >> $(VIEWS_WORK)/views_check_run.log 2>&1 || { tail -5 $(VIEWS_WORK)/views_check_run.log; exit 1; }
-	grep '^views ' $(VIEWS_WORK)/views_check_run.log > $@
+	grep -h '^views ' $(VIEWS_WORK)/views_check_run.log $(VIEWS_WORK)/views_budgets.log > $@
 
 .PHONY: views
 views: $(VIEWS_WORK)/check.log
