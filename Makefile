@@ -296,9 +296,17 @@ $(VIEWS_WORK)/check.log: $(VIEWS) flow/views_check.tcl flow/views_budgets.tcl fl
 	  --top $(TOP) >> $(VIEWS_WORK)/views_check_run.log 2>&1 || { tail -5 $(VIEWS_WORK)/views_check_run.log; exit 1; }
 	grep -h '^views ' $(VIEWS_WORK)/views_check_run.log $(VIEWS_WORK)/views_budgets.log > $@
 
-.PHONY: views
+.PHONY: views views-commit
 views: $(VIEWS_WORK)/check.log
 	cat $<
+
+# The small views are committed in views/, where sign-off compares them with those of the
+# clean rebuild. After a new layout this target refreshes them from the checked build.
+VIEWS_COMMITTED := $(addprefix $(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pin_order.txt)
+
+views-commit: $(VIEWS_WORK)/check.log
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	git status --short views
 
 # sign-off
 # The products of synthesis, layout, views, simulation and checks are removed and made

@@ -99,3 +99,28 @@ reason = "reserved bits of a coefficient write, ignored by the interface specifi
 what = "unread_input"
 names = ["req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]"]
 reason = "the four lowest bits of lod_bias lie below every other term of the LOD sum and below the result's 3 fraction bits, so they never change a result"
+
+# hand-off views, committed and compared with the clean rebuild
+[[rebuilt]]
+committed = "views/tcr.lef"
+built = "build/views/tcr.lef"
+
+[[rebuilt]]
+committed = "views/tcr_ss.lib"
+built = "build/views/tcr_ss.lib"
+
+[[rebuilt]]
+committed = "views/tcr_ff.lib"
+built = "build/views/tcr_ff.lib"
+
+[[rebuilt]]
+committed = "views/tcr_func.sdc"
+built = "build/views/tcr_func.sdc"
+
+[[rebuilt]]
+committed = "views/tcr_shift.sdc"
+built = "build/views/tcr_shift.sdc"
+
+[[rebuilt]]
+committed = "views/tcr_pin_order.txt"
+built = "build/views/tcr_pin_order.txt"
