@@ -122,8 +122,8 @@ target. Each file can also be made alone by naming it as the target.
      - the merged layout of ``make gds``, in which the SRAMs are empty cells
    * - LEF
      - ``tcr.lef``
-     - abstract with every signal pin, ``VDD`` and ``VSS`` on M9, and obstructions over
-       the whole die on every layer from M1 to M9
+     - abstract with every signal pin, ``VDD`` and ``VSS`` on M9, obstructions over the
+       whole die from M1 to M7, and the block's own straps on M8
    * - Liberty
      - ``tcr_ss.lib``, ``tcr_ff.lib``
      - timing model of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
@@ -153,8 +153,14 @@ same extraction. The SDC files give times in ps and loads in fF. Their port dela
 from a register clock pin at the block's mean clock arrival, which is how the port
 budgets are defined.
 
-The abstract blocks every layer over the whole die, M9 included, where it also covers
-the supply pins. A chip grid that lands on those pins sees the obstruction over them.
+The abstract obstructs M1 to M7 over the whole die. On M8 it obstructs only the
+block's own straps, so the chip's M8 grid can cross the block between them, and the
+``VDD`` and ``VSS`` straps on M9 are pin shapes with no obstruction over them, for the
+chip's M9 grid to land on. Each timing model begins with a header of comments that
+gives the budget of every port group, the bounds between ``clk`` and ``pclk``, and the
+mean insertion delay of each clock at the model's corner. The arcs count from the
+clock port, so against the model an input's external delay is its budget plus that
+delay, and an output's is its budget less that delay.
 
 Status
 ------
