@@ -161,6 +161,11 @@ foreach key $keys {
     foreach entry [dict get $checked $key] {
         lassign $entry endpoint port direction budget
         set slack [get_property $endpoint slack_max]
+        if {$slack > 1e20} {
+            puts "views budgets $model $key: FAIL, $port has an arc but is not timed"
+            set failed 1
+            continue
+        }
         if {![dict exists $worst $direction] || $slack < [lindex [dict get $worst $direction] 0]} {
             dict set worst $direction [list $slack $port $budget]
         }
