@@ -257,9 +257,9 @@ VIEW_CORNERS := ss ff
 VIEW_ROLE_ss := slow
 VIEW_ROLE_ff := fast
 
-VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _lvs.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.v _lvs.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
 VIEWS_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
-VIEWS := $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pin_order.txt
+VIEWS := $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_MODELS) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pin_order.txt
 
 VIEWS_ENV := TOP=$(TOP) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CLOCKS=$(VIEWS_CLOCKS) \
   VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_ROLES="$(foreach corner,$(VIEW_CORNERS),$(VIEW_ROLE_$(corner)))"
@@ -272,6 +272,10 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/views_layout.tcl $(FLOW_SETTINGS) $(SDC_FUNC
 	mkdir -p $(VIEWS_WORK)
 	$(call run_views,views_layout,VIEWS_EXTRACT_OPTIONS="$(VIEWS_EXTRACT_OPTIONS)")
 
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DB) flow/views_abstract.tcl $(FLOW_SETTINGS)
+	mkdir -p $(VIEWS_WORK)
+	$(call run_views,views_abstract)
+
 # The models come from a copy of the functional constraints without driving cells,
 # because a driver on the clock port can be counted into every arc, and the chip
 # brings its own.
@@ -281,7 +285,8 @@ $(VIEWS_WORK)/$(TOP)_model.sdc: $(SDC_FUNC)
 
 # one session a corner, because a model written with several corners loaded takes
 # the slow clock-to-output at the fast corner too
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_model.sdc $(VIEWS_DB) flow/views_timing.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_WORK)/$(TOP)_model.sdc $(VIEWS_DB) \
+  flow/views_timing.tcl $(FLOW_SETTINGS)
 	$(call run_views,views_timing,VIEW_CORNER=$* VIEW_ROLE=$(VIEW_ROLE_$*) VIEW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc,_$*)
 
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
@@ -294,16 +299,25 @@ $(VIEWS_DIR)/$(TOP)_pin_order.txt: $(VIEWS_PIN_ORDER)
 	mkdir -p $(@D)
 	cp $< $@
 
-# read back
-$(VIEWS_WORK)/check.log: $(VIEWS) flow/views_check.tcl flow/views_gds.py
+# read back, and the slow model against the port budgets in its header
+$(VIEWS_WORK)/check.log: $(VIEWS) flow/views_check.tcl flow/views_budgets.tcl flow/views_gds.py
 	$(call run_views,views_check,,_run)
+	$(call run_views,views_budgets,VIEW_CORNER=ss)
 	$(GDS_PYTHON) flow/views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --lef $(VIEWS_DIR)/$(TOP).lef \
 	  --top $(TOP) >> $(VIEWS_WORK)/views_check_run.log 2>&1 || { tail -5 $(VIEWS_WORK)/views_check_run.log; exit 1; }
-	grep '^views ' $(VIEWS_WORK)/views_check_run.log > $@
+	grep -h '^views ' $(VIEWS_WORK)/views_check_run.log $(VIEWS_WORK)/views_budgets.log > $@
 
-.PHONY: views
+.PHONY: views views-commit
 views: $(VIEWS_WORK)/check.log
 	cat $<
+
+# The small views are committed in views/, where sign-off compares them with those of the
+# clean rebuild. After a new layout this target refreshes them from the checked build.
+VIEWS_COMMITTED := $(addprefix $(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pin_order.txt)
+
+views-commit: $(VIEWS_WORK)/check.log
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	git status --short views
 
 # sign-off
 # The products of synthesis, layout, views, simulation and checks are removed and made
