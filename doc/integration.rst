@@ -2,39 +2,216 @@ Andradite-TCR integration notes
 ===============================
 
 Andradite-TCR (``tcr``) is the texture coordinate resolver of one shader cluster, and
-the GPU carries 32 of them. It is delivered as one flat hard block in ASAP7 with a
-core of about 218 x 136 um, clocked at 1.1 GHz. It takes quad requests from the
-cluster's dispatcher on the west edge and coefficient writes from triangle setup on
-the north edge, and sends resolved quads to the texture unit pair on the east edge.
-Its registers are reached over APB on the south edge. The interface specification
-states the behaviour at every port.
+the GPU carries 32 of them. It is delivered as one flat hard block in ASAP7, clocked
+at 1.1 GHz. It takes quad requests from the cluster's dispatcher on the west edge and
+coefficient writes from triangle setup on the north edge, and sends resolved quads to
+the texture unit pair on the east edge. Its registers are reached over APB on the
+south edge. The interface specification states the behaviour at every port.
 
-Ports and edges
----------------
+Measured figures come from run signoff-3, the clean rebuild of commit 20d40c3 that
+passed sign-off, and the caption of each table names its source. Tables marked routed
+were timed on the routed database of signoff-3 with the flow's extraction, at SS
+(0.63 V, 100 C) and FF (0.77 V, 0 C), under the block's functional constraints. The
+power and IR figures come from sign-off's power and ir checks run again on that
+database, which gave the 58.2 mW of signoff-3. Coordinates are in um from the
+lower-left corner of the die.
 
-=======  ==========================================  =====  =====  ==================  ================
-Edge     Ports                                       Pins   Layer  Neighbour           Outside budget
-=======  ==========================================  =====  =====  ==================  ================
-West     ``req_valid``, ``req_ready``, ``req_data``  66     M4     dispatcher          320 ps each way
-North    ``coef_valid``, ``coef_ready``,             130    M5     triangle setup      455 ps each way
-         ``coef_data``
-East     ``res_valid``, ``res_ready``, ``res_data``  290    M4     texture unit pair   365 ps each way
-South    ``apb_*``                                   88     M5     APB                 5.0 ns each way
-South    ``clk``, ``rst_n``, ``pclk``, ``presetn``   4      M5     clock and reset
-South    ``test_mode``, ``scan_en``, ``scan_in``,    18     M5     tester
-         ``scan_out``
-=======  ==========================================  =====  =====  ==================  ================
+Outline
+-------
 
-The West pins lie within the central 52 um of the west edge, between the macro rows.
-The North pins lie over the north macro row near the middle of the field, and the
-East pins along the whole east edge. The clock and reset pins are at the centre of
-the south edge, and the APB and test pins on the south edge east of the macro field.
-The order of the pins along each edge is given in the pin order file, which the flow
-writes from the placed pins and which is delivered with the layout. Every port is
-timed with a ``BUFx2_ASAP7_75t_R`` driving it and a 5 fF load.
+The outline has been fixed since RTL freeze.
 
-Signals use M1 to M7. M8 and M9 carry only power, the block's own straps and its
-supply pins on M9, where the chip's grid meets them.
+.. list-table:: Outline and contents (signoff-3)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 227.664 x 143.100 um, 32,578.7 um2
+   * - core
+     - 225.504 x 140.940 um, 31,782.5 um2, with its lower-left corner at (1.080, 1.080)
+   * - macro rows
+     - south y = 1.080 to 43.080, north y = 99.984 to 141.984
+   * - macro field
+     - x = 5.076 to 166.596
+   * - cells
+     - 56,561 cells of 8,879.9 um2, 4,844 taps and 16 macros, 54.9% of the core
+
+Abstract
+--------
+
+The abstract is ``tcr.lef``. It blocks the signal layers over the whole block and
+leaves the two power layers to the chip's grid, apart from the block's straps.
+
+=============  ==================================================================
+Layer          Contents of the abstract
+=============  ==================================================================
+M1 to M7       obstruction over the whole block, and the signal pins
+M8             obstruction over the block's ``VDD`` and ``VSS`` straps only
+M9             ``VDD`` and ``VSS`` pins on the block's M9 straps, with nothing
+               over them
+=============  ==================================================================
+
+Signals inside the block use M2 to M7. The chip's M8 can cross the block between the
+block's M8 straps, and its M9 grid lands on the supply pins.
+
+Pins
+----
+
+.. list-table:: Pins by edge (signoff-3, pin order view)
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layer
+     - Centres along the edge (um)
+     - Pitch (um)
+     - Neighbour
+   * - West
+     - ``req_valid``, ``req_ready``, ``req_data``
+     - 66
+     - M4
+     - y = 65.292 to 77.772
+     - 0.192
+     - dispatcher
+   * - North
+     - ``coef_valid``, ``coef_ready``, ``coef_data``
+     - 130
+     - M5
+     - x = 73.452 to 98.220
+     - 0.192
+     - triangle setup
+   * - East
+     - ``res_valid``, ``res_ready``, ``res_data``
+     - 290
+     - M4
+     - y = 43.788 to 99.276
+     - 0.192
+     - texture unit pair
+   * - South
+     - ``rst_n``, ``clk``, ``pclk``, ``presetn``
+     - 4
+     - M5
+     - x = 108.684 to 111.708
+     - 1.008
+     - clock and reset
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``,
+       ``apb_pprot``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 106
+     - M5
+     - x = 186.492 to 206.652
+     - 0.192
+     - APB and tester
+
+Each pin is 24 nm wide and reaches 84 nm into the die from its edge. Within a run the
+ports follow the order of the table, and the bits of each bus rise from bit 0, south to
+north on the west and east edges and west to east on the north and south edges. The
+West pins lie in the central channel between the macro rows, the North pins over the
+north macro row and the East pins beside the east region. The clock and reset pins lie
+under the pin channel of bank B6, next to the centre of the south edge.
+
+The pin order view, ``tcr_pin_order.txt``, gives each edge with its pin count and then
+every pin with its layer and centre (x, y). It is written from the placed pins. Every
+port is timed with a ``BUFx2_ASAP7_75t_R`` driving it and a 5 fF load.
+
+Power grid
+----------
+
+The block's ``VDD`` and ``VSS`` pins are its M9 straps. Inside, the grid runs from M9
+down through M8, M7, M6 and M5 to the M1 and M2 rails, and from M5 to the macros' M4
+supply stripes. The M8 and M9 straps below are read from the routed database of
+signoff-3, and they match the settings of the grid stage.
+
+.. list-table:: Top straps, in um (signoff-3, read from the routed database)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - ``VSS`` centres
+     - ``VDD`` centres
+     - Straps per net
+     - Extent
+   * - M8
+     - horizontal
+     - 1.600
+     - 21.600
+     - y = 3.080 + 21.6 k
+     - y = 6.280 + 21.6 k
+     - 7 (k = 0 to 6)
+     - x = 1.808 to 219.880 (``VSS``), 2.896 to 223.080 (``VDD``)
+   * - M9
+     - vertical
+     - 1.600
+     - 21.600
+     - x = 3.080 + 21.6 k
+     - x = 6.280 + 21.6 k
+     - 11 (k = 0 to 10)
+     - y = 1.071 to 142.029
+
+The first ``VSS`` strap of each layer is centred 2.0 um inside the core edge, and each
+``VDD`` strap is centred 3.2 um beyond its ``VSS`` strap, 1.6 um clear of it. A chip
+grid with the same width, pitch and centres lands on the block's straps. A chip M9 strap
+over the block must lie on a pin of the same net, and a chip M8 strap that crosses the
+block must keep the layer's spacing to the block's M8 straps, which the abstract
+obstructs.
+
+Static IR drop
+--------------
+
+The specification allows a static drop of 2% on each rail. In a hierarchy that limit
+covers the whole path from the chip's supply to the cells, and the chip grid's drop to
+the block's M9 pins adds to the drop inside the block. Sign-off measures only the part
+inside the block. It feeds each rail at ideal supplies on the block's 11 M9 pin shapes,
+each along its whole length, because the sign-off configuration names no other feed
+points.
+
+.. list-table:: Block part of the drop (signoff-3 database, sign-off's ir check at TT, 0.70 V)
+   :header-rows: 1
+
+   * - Rail
+     - Block drop
+     - Worst point
+     - Left for the chip grid within 2%
+   * - ``VDD``
+     - 1.08% (7.54 mV)
+     - (76.194, 127.170)
+     - 0.92% (6.46 mV)
+   * - ``VSS``
+     - 1.11% (7.75 mV)
+     - (76.194, 127.440)
+     - 0.89% (6.25 mV)
+
+The worst point of both rails is a clock buffer in the pin channel of bank B1, in the
+north macro row. The chip grid must hold its drop to the block's M9 pins within
+what the table leaves. The drop along the M9 straps over the block is counted in the
+chip's part, because sign-off takes the pin shapes as ideal. The drop was measured at
+the typical corner with the sustained workload's activity. It was not measured at the
+slow corner (0.63 V), where 2% is 12.6 mV. Because the macros' power is assumed, the
+figures are estimates.
+
+Power
+-----
+
+.. list-table:: Power on the sustained workload (signoff-3 database, sign-off's power check at TT)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - macros
+     - 31.0 mW
+   * - cells
+     - 27.2 mW
+   * - block
+     - 58.2 mW
+
+The macros are assumed to draw 20 mW at full rate (1.5 mW for each of eight
+``fakeram_256x64`` and 1.0 mW for each of eight ``fakeram7_256x32``), and sign-off
+adds this to what the SRAM view states. The macro figure is therefore an estimate.
 
 Clocks
 ------
@@ -85,21 +262,6 @@ on the logic. The macros are not covered by scan, and the block contains no memo
 test of its own. The block is timed in functional mode and in scan shift only.
 Capture at the functional clock is not a constrained mode.
 
-Power
------
-
-The block's ``VDD`` and ``VSS`` pins are on M9. Inside, the grid runs from M9 down
-through M8, M7, M6 and M5 to the M1 and M2 rails and to the macros' M4 supply stripes.
-The static drop on each rail must be within 2%, measured from the block's M9 pins with
-the feed points placed where the chip's M9 grid would meet the block. The run records
-state those points. The chip grid's own drop to the block's pins is not included and
-comes on top of the block's 2%, which the chip's budget must allow for.
-
-The macros are assumed to draw 20 mW at full rate (1.5 mW for each of eight
-``fakeram_256x64`` and 1.0 mW for each of eight ``fakeram7_256x32``), about 29 mA at
-0.7 V. The power of the cells comes from the sustained workload on the routed netlist
-and is still to come.
-
 Hand-off views
 --------------
 
@@ -122,8 +284,8 @@ target. Each file can also be made alone by naming it as the target.
      - the merged layout of ``make gds``, in which the SRAMs are empty cells
    * - LEF
      - ``tcr.lef``
-     - abstract with every signal pin, ``VDD`` and ``VSS`` on M9, and obstructions over
-       the whole die on every layer from M1 to M9
+     - abstract with every signal pin, obstructions on M1 to M7 over the block and on
+       M8 over the block's straps, and ``VDD`` and ``VSS`` pins on M9
    * - Liberty
      - ``tcr_ss.lib``, ``tcr_ff.lib``
      - timing model of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
@@ -153,11 +315,9 @@ same extraction. The SDC files give times in ps and loads in fF. Their port dela
 from a register clock pin at the block's mean clock arrival, which is how the port
 budgets are defined.
 
-The abstract blocks every layer over the whole die, M9 included, where it also covers
-the supply pins. A chip grid that lands on those pins sees the obstruction over them.
-
 Status
 ------
 
-The block is routed and its views are written, but it is not signed off. The README
-gives the measured figures against the targets and the open items.
+A clean rebuild of commit 20d40c3 gave SIGNOFF PASS in both modes at SS, TT and FF,
+and the 32 project checks passed (run signoff-3). The README gives the measured figures
+against the targets.
