@@ -217,18 +217,188 @@ Clocks
 ------
 
 ``clk`` (909 ps) and ``pclk`` (10 ns) are asynchronous to each other. Each has its
-own tree inside the block, from its port at the centre of the south edge. The
-``clk`` tree is built to an insertion delay of at most 350 ps to every flop and SRAM
-clock pin at the slow corner, with skew within 80 ps. The dispatcher and the texture unit are built
-to the same cap, which lets the port budgets stand unchanged between neighbours.
+own tree inside the block, from its port at the centre of the south edge. The ``clk``
+tree is built to an insertion delay of at most 350 ps to every flop and SRAM clock pin
+at the slow corner, with skew within 80 ps. The dispatcher and the texture unit are
+built to the same cap, which lets the port budgets stand unchanged between neighbours.
+
+.. list-table:: Nominal clock arrival from the clock port, in ps (signoff-3, routed)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion
+     - Skew
+     - Mean over registers
+     - SRAM clock pins
+   * - ``clk``
+     - SS
+     - 11,296
+     - 230.5 to 257.1
+     - 26.6
+     - 243.9
+     - 248.2 to 255.0
+   * - ``clk``
+     - FF
+     - 11,296
+     - 136.5 to 156.8
+     - 20.3
+     - 146.4
+     - 148.7 to 153.6
+   * - ``pclk``
+     - SS
+     - 75
+     - 116.1 to 117.5
+     - 1.4
+     - 116.9
+     -
+   * - ``pclk``
+     - FF
+     - 75
+     - 70.9 to 72.1
+     - 1.2
+     - 71.6
+     -
+
+The project's clock report judges the tree after clock tree synthesis, where signoff-3
+gave 248.7 to 270.6 ps at SS with 21.9 ps of skew. The arrivals include no derate.
 
 The port budgets count from the mean arrival of the clock at the block's registers,
-not from the clock port, and the tree holds the port registers of every edge within
-30 ps of that mean at every corner. Equal caps do not make the insertion delays equal. A
-difference between this block's mean arrival and a neighbour's shifts the time
-available on the paths between them, and the chip's timing with both blocks' Liberty
-models accounts for it. The budgets assume that the chip delivers ``clk`` to
-neighbouring blocks' clock ports without further offset.
+not from the clock port. The tree holds the port registers of every edge within 30 ps
+of that mean at every corner, and sign-off allows 45 ps on ``clk``.
+
+.. list-table:: Clock arrival at the port registers, in ps (signoff-3, routed)
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Registers
+     - SS arrival
+     - SS offset from the mean
+     - FF arrival
+     - FF offset from the mean
+   * - West
+     - ``clk``
+     - 85
+     - 237.3 to 246.3
+     - -6.7 to +2.4
+     - 143.8 to 148.5
+     - -2.6 to +2.1
+   * - North
+     - ``clk``
+     - 111
+     - 238.9 to 246.4
+     - -5.0 to +2.5
+     - 144.2 to 149.4
+     - -2.2 to +3.0
+   * - East
+     - ``clk``
+     - 294
+     - 230.5 to 248.5
+     - -13.5 to +4.6
+     - 141.5 to 150.5
+     - -4.9 to +4.1
+   * - South
+     - ``pclk``
+     - 49
+     - 116.1 to 117.5
+     - -0.7 to +0.6
+     - 70.9 to 72.1
+     - -0.7 to +0.5
+
+A port register is one that an input of the edge reaches, or that reaches an output of
+the edge, through logic alone. After clock tree synthesis the project's clock report
+put them within 7.1 ps of the mean at SS and 6.6 ps at FF in signoff-3. Equal caps do
+not make the insertion delays equal. A difference between this block's mean arrival and
+a neighbour's shifts the time available on the paths between them, and the chip's
+timing with both blocks' Liberty models accounts for it. The budgets assume that the
+chip delivers ``clk`` to neighbouring blocks' clock ports without further offset.
+
+Port timing
+-----------
+
+Each port is constrained with the specification's budget outside the block, counted
+from the block's mean clock arrival, and a minimum outside delay of 0. The slack below
+is what remains inside the block. A setup slack can be added to the outside budget, and
+a hold slack is how far the outside minimum delay may fall below 0.
+
+.. list-table:: Port paths by edge, functional mode, in ps (signoff-3, routed)
+   :header-rows: 1
+
+   * - Edge
+     - Outside budget
+     - Setup slack at SS, inputs
+     - Setup slack at SS, outputs
+     - Hold slack at FF, inputs
+     - Hold slack at FF, outputs
+   * - West
+     - 320
+     - 154.5
+     - 227.0
+     - 12.2
+     - 75.9
+   * - North
+     - 455
+     - 82.7
+     - 150.7
+     - 9.2
+     - 56.7
+   * - East
+     - 365
+     - 187.2
+     - 235.1
+     - 12.6
+     - 28.1
+   * - South, APB on ``pclk``
+     - 5,000
+     - 3,973.0
+     - 4,352.9
+     - 8.1
+     - 131.8
+
+In shift mode the data ports have 5,000 ps each way against ``scan_clk``. The scan
+ports then have 4,691.3 ps of setup slack at SS on ``scan_in`` and 4,626.6 ps on
+``scan_out``, and 6.3 ps and 69.7 ps of hold slack at FF.
+
+Sign-off times the block with a separate extraction, and there the worst slack of the
+whole block was +34.8 ps for setup and +1.4 ps for hold, against +27.3 ps and +6.1 ps
+with the flow's extraction. The port figures above can differ from sign-off's by a
+few picoseconds in the same way.
+
+Clock crossings
+---------------
+
+Paths between ``clk`` and ``pclk`` pass only through two-flop synchronizers and held
+handshake data. The block's constraints bound them in both directions with
+``set_max_delay 909 -ignore_clock_latency`` and take them out of hold checks. This
+keeps the skew between the bits of each crossing within one core period.
+
+.. list-table:: Worst crossing inside the block, in ps (signoff-3, routed)
+   :header-rows: 1
+
+   * - Direction
+     - Bound
+     - Path delay at SS
+     - Path delay at FF
+     - Path
+   * - ``clk`` to ``pclk``
+     - 909
+     - 306.3
+     - 151.4
+     - ``u_core_regs.x_snap_idle`` to ``u_apb_regs.apb_prdata[0]``
+   * - ``pclk`` to ``clk``
+     - 909
+     - 392.6
+     - 190.6
+     - ``u_apb_regs.x_cfg_lod_offset[5]`` to ``u_core_regs.cfg_lod_offset[5]``
+
+The Liberty models leave these crossings out. Where the chip times the block through
+its models, the bound stands as signed off with the block. Where the chip times the
+block flat, from its netlist and parasitics, it must keep the skew between the bits of
+each crossing within one core period, with the same two bounds on the block's
+registers, or treat the block's crossings as its own. A clock group that declares
+``clk`` and ``pclk`` asynchronous without these bounds leaves them untimed.
 
 Resets
 ------
@@ -309,9 +479,9 @@ target. Each file can also be made alone by naming it as the target.
 Each timing model is written in a session that holds only its own corner, from a copy
 of the functional constraints without the ``set_driving_cell`` lines, so that no port
 driver of the block's own constraints enters the arcs. The model leaves out the
-bounded crossings between ``clk`` and ``pclk``, so it is tighter there than the block.
-The platform's extraction rules hold a single model, so both SPEF files come from the
-same extraction. The SDC files give times in ps and loads in fF. Their port delays count
+bounded crossings between ``clk`` and ``pclk`` (section Clock crossings). The
+platform's extraction rules hold a single model, so both SPEF files come from the same
+extraction. The SDC files give times in ps and loads in fF. Their port delays count
 from a register clock pin at the block's mean clock arrival, which is how the port
 budgets are defined.
 
