@@ -421,16 +421,99 @@ Test mode and scan
 ------------------
 
 In functional use ``test_mode`` and ``scan_en`` are tied to 0. Scan is full, in eight
-chains balanced within one flop of each other, from ``scan_in[7:0]`` to
-``scan_out[7:0]``. In shift mode ``scan_clk`` runs at 100 MHz on both ``clk`` and
-``pclk``, with ``test_mode`` and ``scan_en`` at 1. The chain lengths come from the
-stitched netlist and are still to come.
+chains balanced within one flop of each other, with 11,351 flops in all. In shift mode
+``scan_clk`` runs at 100 MHz on both ``clk`` and ``pclk``, with ``test_mode`` and
+``scan_en`` at 1. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table:: Scan chains (signoff-3)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Length
+     - Clocks
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,418
+     - ``clk``
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,419
+     - ``clk``
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 1,419
+     - ``clk``
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 1,419
+     - ``pclk``, then ``clk``
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 1,419
+     - ``clk``
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 1,419
+     - ``clk``
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 1,419
+     - ``pclk``, then ``clk``
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,419
+     - ``pclk``, then ``clk``
+
+The length is the number of shift cycles from ``scan_in`` to ``scan_out``. Chains 3, 6
+and 7 start with ``pclk`` flops and have a lockup latch where they pass to the ``clk``
+flops. The scan shift simulation of signoff-3 passed all eight chains with ``pclk`` at 0
+and at ±2.5 ns from ``clk``.
 
 ``test_mode`` bypasses the reset synchronizers, enables every clock gate through its
 test enable and holds every SRAM's chip enable low. The reset pins then act directly
-on the logic. The macros are not covered by scan, and the block contains no memory
+on the logic. The four synchronizer flops stay out of the chains because they clear
+asynchronously. The macros are not covered by scan, and the block contains no memory
 test of its own. The block is timed in functional mode and in scan shift only.
 Capture at the functional clock is not a constrained mode.
+
+GDS and the SRAM macros
+-----------------------
+
+The kit ships no layout for its SRAMs. In ``tcr.gds`` the cells ``fakeram_256x64`` and
+``fakeram7_256x32`` are therefore empty, while their 16 instances are placed as in the
+routed database. The chip's GDS merge must put a layout into each of the two cells
+under the same name, without moving or renaming the instances. Each layout must meet
+the following:
+
+- its origin is the lower-left corner of the LEF outline, 16.720 x 42.000 um for
+  ``fakeram_256x64`` and 8.360 x 42.000 um for ``fakeram7_256x32``
+- its pins and M4 supply stripes lie where the macro's LEF puts them, because the
+  block's signal wires and the vias from its M5 supply straps end on them
+- it draws nothing above M4, because the block routes M5 to M7 over the macros
+
+Sign-off took both macros as black boxes with their LEF pins for DRC and LVS. The
+checks at the macro boundary must therefore be run on the chip's merged GDS.
+
+Known limits
+------------
+
+The reciprocal approaches 1/x from below and truncates, with a relative error below
+2^-17 (interface specification, section Reciprocal). ``rcp(1.0)`` is 0x3F7FFFC0, which
+is 1 - 2^-18, so a projective quad with q = 1 does not return s and t unchanged. The
+projected coordinate ``mul(s, rcp(q))`` is truncated once more, which adds a relative
+error below 2^-23. Over all 2^23 fractions the steps of the specification give a largest
+error of 4.61 x 10^-6 (2^-17.7) for ``rcp``. The sum of the two errors therefore stays
+below 2^-17, and both pull the coordinate toward zero. A coordinate of at most 1 on a
+texture of 16,384 (2^14) texels is off by less than 2^14 x 2^-17 = 1/8 texel. With q = 1
+the offset is about 2^14 x 2^-18 = 1/16 texel. The error grows in proportion to the
+coordinate and to the texture size.
+
+In the request format (interface specification, section Quad request), the four lowest
+bits of ``lod_bias`` (``req_data[53:50]``) never change a result. Every other term of
+the LOD sum is a multiple of 16 in units of 2^-8, and ``lod`` steps by 32 of those
+units, so bits below 16 cannot reach it.
+The netlist leaves these four inputs unread.
 
 Hand-off views
 --------------
