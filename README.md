@@ -64,6 +64,9 @@ Notes on the checks:
 Open items would stand in `signoff/pending`, which is empty; sign-off takes one list of open items, so there is no `tb/pending`. Run
 records are in `runs/`.
 
+Open outside sign-off: the reciprocal's relative error is below 2^-17 and `rcp(1.0)` is
+0x3F7FFFC0, so a projective quad with q = 1 does not return s and t unchanged.
+
 ## Layout of the repository
 
 | Folder | Contents |
