@@ -6,6 +6,10 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 load_stage final [list $corner]
 set ::clock_tree_built 1
+
+# The port budgets name the register nearest the mean clock arrival, so the parasitics go
+# in before the constraints, and again after them for the port loads.
+read_spef $::env(RESULTS)/final.spef
 read_constraints [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 read_spef $::env(RESULTS)/final.spef
 
