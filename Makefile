@@ -104,7 +104,7 @@ $(foreach stage,global_place detail_place,$(foreach mode,func shift,$(eval $(cal
 $(FLOW_DIR)/reports/global_place_shift.timing: $(FLOW_DIR)/reports/global_place_func.timing
 $(FLOW_DIR)/reports/detail_place_shift.timing: $(FLOW_DIR)/reports/detail_place_func.timing
 
-.PHONY: floorplan gpl place cts route eco final gds route-timing picture picture-routed check-floorplan
+.PHONY: floorplan gpl place cts route eco final gds route-timing picture picture-routed picture-congestion check-floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 gpl: $(FLOW_DIR)/reports/global_place_func.timing $(FLOW_DIR)/reports/global_place_shift.timing
@@ -135,6 +135,19 @@ picture-routed: $(FLOW_DIR)/tcr_routed.png
 $(FLOW_DIR)/tcr_routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/final.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
+
+# routing use at global route, in tiles of four gcells, and the units that cross the
+# fullest tiles
+CONGESTION_TILE ?= 4
+CONGESTION_TILES ?= 8
+
+picture-congestion: $(FLOW_DIR)/tcr_congestion.png
+
+$(FLOW_DIR)/tcr_congestion.png: $(FLOW_DIR)/global_route.odb flow/congestion.tcl flow/congestion_picture.py
+	CONGESTION_TILE=$(CONGESTION_TILE) CONGESTION_TILES=$(CONGESTION_TILES) $(PNR) flow/congestion.tcl \
+	  > $(FLOW_DIR)/logs/congestion.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/congestion.log; exit 1; }
+	python3 flow/congestion_picture.py --csv $(FLOW_DIR)/reports/global_route_congestion.csv --output $@
+	cat $(FLOW_DIR)/reports/global_route_congestion.rpt
 
 CHECK_DEF ?= $(FLOW_DIR)/detail_place.def
 

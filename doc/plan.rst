@@ -266,6 +266,41 @@ The minimum delay outside is 0. An input whose register is clocked late needs th
 much delay in front of it, which the input buffer and hold repair supply. Every port
 is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 
+Timing margins
+--------------
+
+The routed and extracted layout keeps at least 20 ps of setup slack at SS in the
+functional mode and at least 5 ps of hold slack at FF in both modes. Both figures are
+met after extraction, as sign-off times them, and not only in the flow's estimates.
+
+=====================  ======  ======================  ====================================
+Check                  Corner  Margin                  Kept by
+=====================  ======  ======================  ====================================
+Setup, ``func``        SS      20 ps (2.2% of period)  repair after the tree and at global
+                                                       route (15 ps), ECO stage (20 ps)
+Hold, ``func``         FF      5 ps                    repair after the tree and at global
+                                                       route, ECO stage
+Hold, ``shift``        FF      5 ps                    the same
+=====================  ======  ======================  ====================================
+
+Hold is read again at the chip, with the chip's parasitics at the block's edge and
+the chip's clock arrival at the clock port, so port paths and the paths next to the
+edge can read a few picoseconds worse there than in the block alone. The 5 ps margin
+is kept for that, so that the chip's flat timing needs no hold repair inside the
+block. The setup margin covers what the SRAM views leave open. They are typical
+only, with a 10% derate at SS and FF, so every path through a macro is an estimate.
+20 ps is also about two buffer delays at SS, which leaves room for a metal-only
+change without a new timing closure.
+
+The ECO stage times the routed database one mode and one corner a session, as
+sign-off does. The port budgets count from the register nearest the mean clock
+arrival, and that register depends on which corners are loaded and on the parasitics
+being in place before the constraints are read. With both corners and both modes in
+one session, the flow read +6.1 ps of hold at FF where sign-off read +1.4 ps. The
+stage therefore repairs hold in ``func`` at FF, then hold in ``shift`` at FF, then
+setup in ``func`` at SS, each only where it has less than its margin in hand, and it
+lists every cell that it adds by the kind of path that it serves.
+
 Clocks and modes
 ----------------
 
