@@ -79,3 +79,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0
      - 0
      - 8,880
+   * - `route-2 <route-2.rst>`_
+     - b06c9a1
+     - GDS, sign-off slack and electrical
+     - +34.8
+     - 0
+     - +7.9 (FF, both modes)
+     - 0 (6 edges within free tracks)
+     - 0 (router)
+     - 8,984
