@@ -88,3 +88,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0 (6 edges within free tracks)
      - 0 (router)
      - 8,984
+   * - `signoff-4 <signoff-4.rst>`_
+     - 07d7fbc
+     - full sign-off, PASS
+     - +34.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,984
