@@ -8,20 +8,21 @@ coefficient writes from triangle setup on the north edge, and sends resolved qua
 the texture unit pair on the east edge. Its registers are reached over APB on the
 south edge. The interface specification states the behaviour at every port.
 
-Measured figures come from run signoff-3, the clean rebuild of commit 20d40c3 that
-passed sign-off, and the caption of each table names its source. Tables marked routed
-were timed on the routed database of signoff-3 with the flow's extraction, at SS
-(0.63 V, 100 C) and FF (0.77 V, 0 C), under the block's functional constraints. The
-power and IR figures come from sign-off's power and ir checks run again on that
-database, which gave the 58.2 mW of signoff-3. Coordinates are in um from the
-lower-left corner of the die.
+Measured figures come from run signoff-4, the clean rebuild of commit 07d7fbc that
+passed sign-off, and the caption of each table names its source. Timing, clock arrival,
+power and IR drop are taken from sign-off's own reports of that run. Timing is at SS
+(0.63 V, 100 C) and FF (0.77 V, 0 C) under the block's functional constraints, with
+sign-off's extraction of the routed database. The few figures that sign-off does not
+report, such as the arrival at the SRAM clock pins, were measured on the same database
+with the same extraction and constraints. Coordinates are in um from the lower-left
+corner of the die.
 
 Outline
 -------
 
 The outline has been fixed since RTL freeze.
 
-.. list-table:: Outline and contents (signoff-3)
+.. list-table:: Outline and contents (signoff-4)
    :header-rows: 1
 
    * - Item
@@ -35,7 +36,10 @@ The outline has been fixed since RTL freeze.
    * - macro field
      - x = 5.076 to 166.596
    * - cells
-     - 56,561 cells of 8,879.9 um2, 4,844 taps and 16 macros, 54.9% of the core
+     - 57,874 cells of 8,984.0 um2, 4,844 taps and 16 macros, 55.2% of the core
+
+The cells include the 1,313 hold buffers that the ECO stage inserted in functional mode
+at FF.
 
 Abstract
 --------
@@ -53,12 +57,13 @@ M9             ``VDD`` and ``VSS`` pins on the block's M9 straps, with nothing
 =============  ==================================================================
 
 Signals inside the block use M2 to M7. The chip's M8 can cross the block between the
-block's M8 straps, and its M9 grid lands on the supply pins.
+block's M8 straps, which leave 120.7 um of the block's 143.1 um height open on that
+layer (signoff-4). The chip's M9 grid lands on the supply pins.
 
 Pins
 ----
 
-.. list-table:: Pins by edge (signoff-3, pin order view)
+.. list-table:: Pins by edge (signoff-4, pin order view)
    :header-rows: 1
 
    * - Edge
@@ -123,9 +128,9 @@ Power grid
 The block's ``VDD`` and ``VSS`` pins are its M9 straps. Inside, the grid runs from M9
 down through M8, M7, M6 and M5 to the M1 and M2 rails, and from M5 to the macros' M4
 supply stripes. The M8 and M9 straps below are read from the routed database of
-signoff-3, and they match the settings of the grid stage.
+signoff-4, and they match the settings of the grid stage.
 
-.. list-table:: Top straps, in um (signoff-3, read from the routed database)
+.. list-table:: Top straps, in um (signoff-4, read from the routed database)
    :header-rows: 1
 
    * - Layer
@@ -170,7 +175,7 @@ inside the block. It feeds each rail at ideal supplies on the block's 11 M9 pin 
 each along its whole length, because the sign-off configuration names no other feed
 points.
 
-.. list-table:: Block part of the drop (signoff-3 database, sign-off's ir check at TT, 0.70 V)
+.. list-table:: Block part of the drop (signoff-4, sign-off's ir check at TT, 0.70 V)
    :header-rows: 1
 
    * - Rail
@@ -178,26 +183,27 @@ points.
      - Worst point
      - Left for the chip grid within 2%
    * - ``VDD``
-     - 1.08% (7.54 mV)
-     - (76.194, 127.170)
-     - 0.92% (6.46 mV)
+     - 1.08% (7.59 mV)
+     - (76.599, 141.210)
+     - 0.92% (6.41 mV)
    * - ``VSS``
-     - 1.11% (7.75 mV)
+     - 1.11% (7.80 mV)
      - (76.194, 127.440)
-     - 0.89% (6.25 mV)
+     - 0.89% (6.20 mV)
 
-The worst point of both rails is a clock buffer in the pin channel of bank B1, in the
-north macro row. The chip grid must hold its drop to the block's M9 pins within
-what the table leaves. The drop along the M9 straps over the block is counted in the
-chip's part, because sign-off takes the pin shapes as ideal. The drop was measured at
-the typical corner with the sustained workload's activity. It was not measured at the
+Both worst points lie in the pin channel of bank B1, in the north macro row. On ``VDD``
+it is the input buffer of ``coef_data[58]`` at the north edge, and on ``VSS`` a clock
+buffer further down the channel. The chip grid must hold its drop to the block's M9 pins
+within what the table leaves. The drop along the M9 straps over the block is counted in
+the chip's part, because sign-off takes the pin shapes as ideal. The drop was measured
+at the typical corner with the sustained workload's activity. It was not measured at the
 slow corner (0.63 V), where 2% is 12.6 mV. Because the macros' power is assumed, the
 figures are estimates.
 
 Power
 -----
 
-.. list-table:: Power on the sustained workload (signoff-3 database, sign-off's power check at TT)
+.. list-table:: Power on the sustained workload (signoff-4, sign-off's power check at TT)
    :header-rows: 1
 
    * - Part
@@ -205,9 +211,9 @@ Power
    * - macros
      - 31.0 mW
    * - cells
-     - 27.2 mW
+     - 27.4 mW
    * - block
-     - 58.2 mW
+     - 58.4 mW
 
 The macros are assumed to draw 20 mW at full rate (1.5 mW for each of eight
 ``fakeram_256x64`` and 1.0 mW for each of eight ``fakeram7_256x32``), and sign-off
@@ -222,53 +228,56 @@ tree is built to an insertion delay of at most 350 ps to every flop and SRAM clo
 at the slow corner, with skew within 80 ps. The dispatcher and the texture unit are
 built to the same cap, which lets the port budgets stand unchanged between neighbours.
 
-.. list-table:: Nominal clock arrival from the clock port, in ps (signoff-3, routed)
+.. list-table:: Nominal clock arrival from the clock port, in ps (signoff-4, sign-off's timing, SRAM pins measured)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Sinks
+     - Register sinks
      - Insertion
      - Skew
      - Mean over registers
      - SRAM clock pins
    * - ``clk``
      - SS
-     - 11,296
-     - 230.5 to 257.1
-     - 26.6
-     - 243.9
-     - 248.2 to 255.0
+     - 11,280
+     - 229.8 to 257.1
+     - 27.3
+     - 243.5
+     - 248.5 to 254.5
    * - ``clk``
      - FF
-     - 11,296
-     - 136.5 to 156.8
-     - 20.3
+     - 11,280
+     - 136.5 to 157.1
+     - 20.6
      - 146.4
-     - 148.7 to 153.6
+     - 149.0 to 153.9
    * - ``pclk``
      - SS
-     - 75
-     - 116.1 to 117.5
-     - 1.4
-     - 116.9
+     - 78
+     - 117.4 to 123.1
+     - 5.7
+     - 118.3
      -
    * - ``pclk``
      - FF
-     - 75
-     - 70.9 to 72.1
-     - 1.2
-     - 71.6
+     - 78
+     - 72.0 to 73.6
+     - 1.5
+     - 72.8
      -
 
-The project's clock report judges the tree after clock tree synthesis, where signoff-3
-gave 248.7 to 270.6 ps at SS with 21.9 ps of skew. The arrivals include no derate.
+Each arrival is taken midway between the early and the late arrival, which cancels the
+5% derates. The ``pclk`` sinks include the three lockup latches of the scan chains,
+which are its latest sinks at SS. The 16 SRAM clock pins are not register sinks and are
+listed apart. The project's clock report judges the tree after clock tree synthesis,
+where signoff-4 gave 248.7 to 270.6 ps at SS with 21.9 ps of skew.
 
 The port budgets count from the mean arrival of the clock at the block's registers,
 not from the clock port. The tree holds the port registers of every edge within 30 ps
 of that mean at every corner, and sign-off allows 45 ps on ``clk``.
 
-.. list-table:: Clock arrival at the port registers, in ps (signoff-3, routed)
+.. list-table:: Clock arrival at the port registers, in ps (signoff-4, sign-off's timing)
    :header-rows: 1
 
    * - Edge
@@ -281,39 +290,49 @@ of that mean at every corner, and sign-off allows 45 ps on ``clk``.
    * - West
      - ``clk``
      - 85
-     - 237.3 to 246.3
-     - -6.7 to +2.4
-     - 143.8 to 148.5
-     - -2.6 to +2.1
+     - 237.1 to 245.2
+     - -6.4 to +1.8
+     - 143.3 to 148.5
+     - -3.1 to +2.2
    * - North
      - ``clk``
      - 111
-     - 238.9 to 246.4
-     - -5.0 to +2.5
-     - 144.2 to 149.4
-     - -2.2 to +3.0
+     - 238.0 to 245.5
+     - -5.4 to +2.0
+     - 144.1 to 149.3
+     - -2.3 to +2.9
    * - East
      - ``clk``
      - 294
-     - 230.5 to 248.5
-     - -13.5 to +4.6
-     - 141.5 to 150.5
-     - -4.9 to +4.1
-   * - South
+     - 229.8 to 248.2
+     - -13.7 to +4.7
+     - 141.3 to 150.9
+     - -5.1 to +4.5
+   * - South, scan
+     - ``clk``
+     - 13
+     - 237.1 to 253.9
+     - -6.4 to +10.4
+     - 143.8 to 151.4
+     - -2.6 to +5.0
+   * - South, APB
      - ``pclk``
      - 49
-     - 116.1 to 117.5
-     - -0.7 to +0.6
-     - 70.9 to 72.1
-     - -0.7 to +0.5
+     - 117.4 to 120.3
+     - -0.9 to +2.0
+     - 72.0 to 73.5
+     - -0.8 to +0.7
 
 A port register is one that an input of the edge reaches, or that reaches an output of
-the edge, through logic alone. After clock tree synthesis the project's clock report
-put them within 7.1 ps of the mean at SS and 6.6 ps at FF in signoff-3. Equal caps do
-not make the insertion delays equal. A difference between this block's mean arrival and
-a neighbour's shifts the time available on the paths between them, and the chip's
-timing with both blocks' Liberty models accounts for it. The budgets assume that the
-chip delivers ``clk`` to neighbouring blocks' clock ports without further offset.
+the edge, through logic alone. On the south edge the scan registers are the first flops
+of the five chains that start on ``clk`` and the last flops of all eight chains.
+Sign-off's widest offset on ``clk`` is the 13.7 ps of ``u_core_regs.sent_q`` at SS.
+After clock tree synthesis the project's clock report put the port registers within 7.1
+ps of the mean at SS and 6.6 ps at FF in signoff-4. Equal caps do not make the insertion
+delays equal. A difference between this block's mean arrival and a neighbour's shifts
+the time available on the paths between them, and the chip's timing with both blocks'
+Liberty models accounts for it. The budgets assume that the chip delivers ``clk`` to
+neighbouring blocks' clock ports without further offset.
 
 Port timing
 -----------
@@ -323,7 +342,7 @@ from the block's mean clock arrival, and a minimum outside delay of 0. The slack
 is what remains inside the block. A setup slack can be added to the outside budget, and
 a hold slack is how far the outside minimum delay may fall below 0.
 
-.. list-table:: Port paths by edge, functional mode, in ps (signoff-3, routed)
+.. list-table:: Port paths by edge, functional mode, in ps (signoff-4, sign-off's timing)
    :header-rows: 1
 
    * - Edge
@@ -334,71 +353,103 @@ a hold slack is how far the outside minimum delay may fall below 0.
      - Hold slack at FF, outputs
    * - West
      - 320
-     - 154.5
-     - 227.0
-     - 12.2
-     - 75.9
+     - 124.1
+     - 254.7
+     - 21.3
+     - 96.2
    * - North
      - 455
-     - 82.7
-     - 150.7
-     - 9.2
-     - 56.7
+     - 78.2
+     - 176.9
+     - 20.7
+     - 77.9
    * - East
      - 365
-     - 187.2
-     - 235.1
-     - 12.6
-     - 28.1
+     - 196.8
+     - 260.4
+     - 19.4
+     - 51.6
+   * - South, scan on ``clk``
+     - 320
+     - 291.6
+     - 241.7
+     - 22.8
+     - 94.9
    * - South, APB on ``pclk``
      - 5,000
-     - 3,973.0
-     - 4,352.9
-     - 8.1
-     - 131.8
+     - 4,009.2
+     - 4,373.3
+     - 7.9
+     - 133.4
 
-In shift mode the data ports have 5,000 ps each way against ``scan_clk``. The scan
-ports then have 4,691.3 ps of setup slack at SS on ``scan_in`` and 4,626.6 ps on
-``scan_out``, and 6.3 ps and 69.7 ps of hold slack at FF.
+The scan inputs of the table are those of chains 0, 1, 2, 4 and 5. The other three
+reach ``pclk`` registers and are covered in section Clock crossings. In shift mode the
+data ports have 5,000 ps each way against ``scan_clk``. The scan ports then have
+4,700.8 ps of setup slack at SS on ``scan_in`` and 4,654.6 ps on ``scan_out``, and
+22.3 ps and 95.3 ps of hold slack at FF.
 
-Sign-off times the block with a separate extraction, and there the worst slack of the
-whole block was +34.8 ps for setup and +1.4 ps for hold, against +27.3 ps and +6.1 ps
-with the flow's extraction. The port figures above can differ from sign-off's by a
-few picoseconds in the same way.
+The worst slack of the whole block in signoff-4 was +34.8 ps for setup, in functional
+mode at SS, and +7.9 ps for hold at FF in both modes. In functional mode the worst hold
+path is the APB input of the table (``apb_pwdata[8]``). The flow's extraction reads
++27.3 ps and +8.1 ps on the same database.
+
+Each budget counts from the clock pin of one register near the mean arrival, which the
+timer picks when it reads the constraints (``u_req_port.reg_word[27]`` for ``clk`` at SS
+in sign-off). A register behind a clock gate can lie as near the mean with its early and
+late arrivals further apart. A session on the same database and extraction that picked
+such a register read the ``coef_ready`` output about 30 ps tighter at SS, for setup and
+for hold alike, and port figures from another session can differ from the table by that
+much.
 
 Clock crossings
 ---------------
 
-Paths between ``clk`` and ``pclk`` pass only through two-flop synchronizers and held
-handshake data. The block's constraints bound them in both directions with
-``set_max_delay 909 -ignore_clock_latency`` and take them out of hold checks. This
-keeps the skew between the bits of each crossing within one core period.
+Paths between ``clk`` and ``pclk`` pass through two-flop synchronizers and held
+handshake data, and with ``scan_en`` at 0 also through the scan connections where
+chains 3, 6 and 7 pass between the two clocks. The block's constraints bound them in
+both directions with ``set_max_delay 909 -ignore_clock_latency`` and take them out of
+hold checks. This keeps the skew between the bits of each crossing within one core
+period.
 
-.. list-table:: Worst crossing inside the block, in ps (signoff-3, routed)
+.. list-table:: Worst crossing inside the block, slack against the bound in ps (signoff-4, sign-off's timing)
    :header-rows: 1
 
    * - Direction
      - Bound
-     - Path delay at SS
-     - Path delay at FF
+     - Slack at SS
+     - Slack at FF
      - Path
    * - ``clk`` to ``pclk``
      - 909
-     - 306.3
-     - 151.4
+     - 584.4
+     - 748.1
      - ``u_core_regs.x_snap_idle`` to ``u_apb_regs.apb_prdata[0]``
    * - ``pclk`` to ``clk``
      - 909
-     - 392.6
-     - 190.6
+     - 492.7
+     - 710.4
      - ``u_apb_regs.x_cfg_lod_offset[5]`` to ``u_core_regs.cfg_lod_offset[5]``
+   * - ``clk`` to ``pclk``, from a port
+     - 909
+     - 252.7
+     - 390.2
+     - ``scan_in[3]`` to ``u_apb_reset.reset_stage``
 
-The Liberty models leave these crossings out. Where the chip times the block through
-its models, the bound stands as signed off with the block. Where the chip times the
-block flat, from its netlist and parasitics, it must keep the skew between the bits of
-each crossing within one core period, with the same two bounds on the block's
-registers, or treat the block's crossings as its own. A clock group that declares
-``clk`` and ``pclk`` asynchronous without these bounds leaves them untimed.
+The scan inputs ``scan_in[3]``, ``scan_in[6]`` and ``scan_in[7]`` start their chains on
+``pclk`` registers. Like the other scan inputs they have a 320 ps budget against ``clk``
+in the block's constraints, so their paths cross from ``clk`` to ``pclk`` and fall under
+the bound, with no hold check. In the timing models their setup and hold arcs are
+against ``pclk``. The chip must apply ``set_max_delay 909 -ignore_clock_latency`` from
+``clk`` to ``pclk`` and ``set_false_path -hold`` to the paths into these three pins, as
+the block's constraints do.
+
+The timing models leave out the crossings inside the block, and their header states the
+two bounds. Where the chip times the block through its models, the bounds stand as
+signed off with the block. Where the chip times the block flat, from its netlist and
+parasitics, it must carry the block's two 909 ps bounds and its two hold false paths
+between ``clk`` and ``pclk``. A clock group that declares ``clk`` and ``pclk``
+asynchronous must not replace them, because it leaves the skew between the bits of each
+crossing untimed.
 
 Resets
 ------
@@ -417,6 +468,16 @@ default configuration has arrived. No port takes part in a transfer while the lo
 behind it is in reset. The coefficient store is kept across either reset and is not
 cleared at power-up, so setup must write every entry that a request will read.
 
+The reset pins have no port budget. The block's constraints bound the path from each
+pin to its synchronizer with ``set_max_delay 500 -ignore_clock_latency`` and take both
+pins out of hold checks. Within that bound sign-off times recovery at the synchronizers'
+clear pins and setup at ``u_core_reset.reset_stage`` and ``u_apb_reset.reset_stage``.
+The tightest of these paths in signoff-4, from ``rst_n``, had 334.1 ps of slack at SS.
+In the timing models ``rst_n`` has a setup arc against ``clk`` and ``presetn`` one
+against ``pclk``, with no hold arc, and the header gives neither pin a budget. The chip
+must bound the path from its reset source to each pin. In flat timing it must keep the
+block's 500 ps bound and the hold false paths on both pins.
+
 Test mode and scan
 ------------------
 
@@ -425,7 +486,7 @@ chains balanced within one flop of each other, with 11,351 flops in all. In shif
 ``scan_clk`` runs at 100 MHz on both ``clk`` and ``pclk``, with ``test_mode`` and
 ``scan_en`` at 1. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (signoff-3)
+.. list-table:: Scan chains (signoff-4)
    :header-rows: 1
 
    * - Chain
@@ -467,7 +528,7 @@ chains balanced within one flop of each other, with 11,351 flops in all. In shif
 
 The length is the number of shift cycles from ``scan_in`` to ``scan_out``. Chains 3, 6
 and 7 start with ``pclk`` flops and have a lockup latch where they pass to the ``clk``
-flops. The scan shift simulation of signoff-3 passed all eight chains with ``pclk`` at 0
+flops. The scan shift simulation of signoff-4 passed all eight chains with ``pclk`` at 0
 and at ±2.5 ns from ``clk``.
 
 ``test_mode`` bypasses the reset synchronizers, enables every clock gate through its
@@ -522,9 +583,13 @@ The views are written from the final routed database, after the ECO and fill, by
 ``make views``. It writes every file below into ``build/views`` and then reads them back
 in one session: the pins of the abstract, both timing models and the pin order are
 compared with the ports of the netlist, each SPEF is read on the linked netlist, both SDC
-files are read on it, and the GDS outline is compared with the abstract. A missing or
-extra pin, a loaded net without parasitics or a constraint that matches nothing stops the
-target. Each file can also be made alone by naming it as the target.
+files are read on it, and the GDS outline is compared with the abstract. The same
+target checks that the abstract's supply pins lie on M9 with no obstruction over them,
+that M8 and M9 stay open to the chip's grid and that every signal pin lies on M4 or M5
+at the edge of its interface. It then times the SS model against the budgets in its
+header. A missing or extra pin, a loaded net without parasitics, a constraint that
+matches nothing or a negative margin stops the target. Each file can also be made alone
+by naming it as the target.
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +627,8 @@ target. Each file can also be made alone by naming it as the target.
 Each timing model is written in a session that holds only its own corner, from a copy
 of the functional constraints without the ``set_driving_cell`` lines, so that no port
 driver of the block's own constraints enters the arcs. The model leaves out the
-bounded crossings between ``clk`` and ``pclk`` (section Clock crossings). The
-platform's extraction rules hold a single model, so both SPEF files come from the same
+bounded crossings inside the block (section Clock crossings). The platform's
+extraction rules hold a single model, so both SPEF files come from the same
 extraction. The SDC files give times in ps and loads in fF. Their port delays count
 from a register clock pin at the block's mean clock arrival, which is how the port
 budgets are defined.
@@ -575,11 +640,75 @@ chip's M9 grid to land on. Each timing model begins with a header of comments th
 gives the budget of every port group, the bounds between ``clk`` and ``pclk``, and the
 mean insertion delay of each clock at the model's corner. The arcs count from the
 clock port, so against the model an input's external delay is its budget plus that
-delay, and an output's is its budget less that delay.
+delay, and an output's is its budget less that delay. Because the models carry no
+driver on the clock ports, the header's delays are lower than sign-off's mean arrival
+(230.2 ps against 243.5 ps for ``clk`` at SS in signoff-4).
+
+The six small views (``tcr.lef``, ``tcr_ss.lib``, ``tcr_ff.lib``, ``tcr_func.sdc``,
+``tcr_shift.sdc`` and ``tcr_pin_order.txt``) are also committed in ``views/``. After a
+new layout, ``make views-commit`` copies them there from ``build/views`` once ``make
+views`` has passed. Sign-off's rebuilt check compares each committed file with the one
+that its clean rebuild writes, the timing models entry by entry. In signoff-4 all six
+matched.
+
+In signoff-4 the read back found 596 pins in the abstract, both models and the pin
+order, and 596 ports in the netlist. Every loaded net was annotated in both SPEF files,
+and the GDS top cell measured 227.664 x 143.100 um. The SS model met every budget, as
+the table shows. Because the model is timed alone, with ideal input transitions and the
+header's insertion delays, its margins differ from the port slacks of section Port
+timing by up to 41 ps.
+
+.. list-table:: Margins of the SS model against the port budgets, in ps (signoff-4, ``make views``)
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Budget
+     - Worst input
+     - Worst output
+     - Budgeted inputs without an arc
+   * - West
+     - ``clk``
+     - 320
+     - +145.1 (``req_data[20]``)
+     - +257.2
+     - 4
+   * - North
+     - ``clk``
+     - 455
+     - +103.9 (``coef_valid``)
+     - +177.8
+     - 21
+   * - East
+     - ``clk``
+     - 365
+     - +225.8 (``res_ready``)
+     - +262.8
+     - 0
+   * - South, scan
+     - ``clk``
+     - 320
+     - +294.1
+     - +246.1 (``scan_out[4]``)
+     - 0
+   * - South, APB
+     - ``pclk``
+     - 5,000
+     - +3,991.4 (``apb_paddr[9]``)
+     - +4,388.2
+     - 29
+
+An input without an arc reaches no register, because the netlist leaves it unread (the
+four low bits of ``lod_bias`` on the west edge, for example). ``scan_in[3]``,
+``scan_in[6]`` and ``scan_in[7]`` have their arcs against ``pclk``, and the check times
+them against the 909 ps bound from ``clk``, where the worst of them has +294.1 ps. The
+ports ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en`` and ``test_mode`` have no
+budget, and of these only the two resets have arcs (section Resets).
 
 Status
 ------
 
-A clean rebuild of commit 20d40c3 gave SIGNOFF PASS in both modes at SS, TT and FF,
-and the 32 project checks passed (run signoff-3). The README gives the measured figures
-against the targets.
+A clean rebuild of commit 07d7fbc gave SIGNOFF PASS in both modes at SS, TT and FF
+(run signoff-4). All 30 applicable sign-off checks passed, the rebuilt check among them,
+and the 32 project checks passed. The README gives the measured figures against the
+targets.
