@@ -161,3 +161,12 @@ xprop:
 	  grep '^xprop' $$log || { tail -20 $$log; status=1; }; \
 	done; \
 	exit $$status
+
+# tools that the build needs and no registry serves
+TOOLS_NEEDED := signoff gatesyn laypnr poppy eqcheck openroad verilator
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOLS_NEEDED); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
