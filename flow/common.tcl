@@ -70,7 +70,7 @@ proc read_modes {{corners {slow fast}}} {
 
 # Every name in the SDC must match something, so the object queries are wrapped while
 # the file is read and a pattern that matches nothing stops the stage. Queries made
-# inside procs, such as the port budget helper, are left alone.
+# inside procs, such as the port budget procedure, are left alone.
 namespace eval ::constraints {
     variable queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     variable unmatched {}
