@@ -10,40 +10,71 @@ so one quad leaves every two clocks.
 
 ![Routed layout](doc/images/tcr_routed.png)
 
-The picture shows the routed layout of run signoff-2 (commit 363f507): the two macro
-rows against the north and south edges with their pin channels, the logic in the
-central channel and the east region, and the signal wires on M2 to M7.
+The picture shows the routed layout of run signoff-4 (commit 07d7fbc): the two macro rows
+against the north and south edges with their pin channels, the logic in the central
+channel and the east region, and the signal wires on M2 to M7.
 
 ## Status
 
-A clean rebuild of commit 20d40c3 by `make signoff` gave **SIGNOFF PASS** in both
-modes at SS, TT and FF, with every figure within 2% of the recorded ones, and all 32
-project checks passed (run signoff-3, recorded with signoff-2). Later commits change
-only the documents and the run records. The RTL is
-frozen at commit fd3979b with the outline below (runs/freeze.rst). Figures come
-from signoff-2 unless a row says otherwise.
+A clean rebuild of commit 07d7fbc by `make signoff` gave **SIGNOFF PASS** in both
+modes at SS, TT and FF, with the committed hand-off views rebuilt equal and the outline
+goal met, and all 32 project checks passed (run signoff-4). The RTL is frozen at commit
+fd3979b with the outline below (runs/freeze.rst); the synchronizer wrapper has since
+gained a simulation-only option that synthesis never reads. Every figure in the table comes from run signoff-4 unless the
+row names another.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +34.8 ps (func, SS) | signoff-2 |
-| Hold, both modes, SS/TT/FF | slack ≥ 0 | +1.4 ps (shift, FF), +2.2 ps (func, FF) | signoff-2 |
-| Clock insertion delay, clk, SS | ≤ 350 ps | 248.7 to 270.6 ps | signoff-2, clock report |
-| Clock skew, clk, SS | ≤ 80 ps | 21.9 ps | signoff-2, clock report |
-| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.1 ps at SS, 6.6 ps at FF | signoff-2, clock report |
-| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | latency test |
-| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | bench workload |
-| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | bench workload |
-| SLVT share of cells | ≤ 32% | 7.5% | signoff-2, design report |
+| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +34.8 ps (func, SS) | signoff-4 |
+| Hold, both modes, SS/TT/FF | slack ≥ 0 | +7.9 ps (func and shift, FF) | signoff-4 |
+| Setup margin kept (plan) | ≥ 20 ps at SS | +34.8 ps | signoff-4 |
+| Hold margin kept (plan) | ≥ 5 ps at FF | +7.9 ps | signoff-4 |
+| Clock insertion delay, clk, SS | ≤ 350 ps | 248.7 to 270.6 ps | signoff-4, clock report |
+| Clock skew, clk, SS | ≤ 80 ps | 21.9 ps | signoff-4, clock report |
+| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.1 ps at SS, 6.6 ps at FF | signoff-4, clock report |
+| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | signoff-4, latency test |
+| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | signoff-4, bench workload |
+| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | signoff-4, bench workload |
+| SLVT share of cells | ≤ 32% | 7.5% | signoff-4, design report |
 | Utilization at RTL freeze, 1.6:1 | 52% | 52.02%, aspect 1.600 | place-1 |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | signoff-2 |
-| Static IR drop per rail | ≤ 2% | 1.11% | signoff-2 |
-| Cells | about 50,000 (ceiling 100,000) | 47,522 synthesized | synth-1 |
+| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | signoff-4 |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | signoff-4 |
+| Static IR drop per rail | ≤ 2% | 1.11% | signoff-4 |
+| Cells | about 50,000 (ceiling 100,000) | 47,522 synthesized, 57,874 after layout | signoff-4 |
 
-The outline, frozen with the RTL: core 225.504 × 140.940 um, die 227.664 × 143.100 um
-(32,579 um2). Power on the sustained workload is 58.2 mW at TT, 31.0 mW of it in the
-macros, whose figures are the specification's assumption. Every path through a
-macro rests on the kit's typical-only SRAM view with a 10% derate, so those figures
-are estimates.
+The outline, frozen with the RTL: core 225.504 × 140.940 um, die 227.664 × 143.100 um.
+Power on the sustained workload is 58.4 mW at TT, 31.0 mW of it in the macros, whose
+figures are the specification's assumption. Every path through a macro rests on the
+kit's typical-only SRAM view with a 10% derate, so those figures are estimates.
+
+### Closed
+
+- Timing in both modes at SS, TT and FF after extraction, with 5 ps of hold at FF
+  and 20 ps of setup at SS kept by the ECO stage (runs/route-2.rst, doc/plan.rst).
+- The hand-off views: GDS, abstract LEF with M8 open between the block's straps and
+  the M9 supply pins clear, Liberty models at SS and FF with the port budgets in their
+  header, netlists, SPEF, SDC and the pin order. The small ones are committed in
+  `views/` and sign-off compares them with the clean rebuild. The integration notes
+  (doc/integration.rst) carry the figures of run signoff-4.
+
+### Open
+
+Nothing stands in `signoff/pending`. These are known and not changed in this release:
+
+- The specification's reciprocal has a relative error below 2^-17 and gives
+  `rcp(1.0)` = 0x3F7FFFC0, so a projective quad with q = 1 does not return s and t
+  unchanged; at 16,384 texels the error is up to 1/8 texel (doc/integration.rst).
+- The four lowest bits of `lod_bias` never change a result.
+- The global route is fullest (99 to 100% of the horizontal capacity) over the north
+  bank under the coefficient pins; both routers end without a violation
+  (runs/route-2.rst, doc/images/tcr_congestion.png).
+- Mutants 20 and 27 of the default draw survive; neither is known to change a port.
+  The RTL simulation now has an option that gives every synchronizer a random extra
+  destination edge (`make sim-jitter`, in CI), but survivor 103 of the second draw,
+  the snapshot take that ignores its acknowledge, is not yet caught by it
+  (doc/design_review.rst).
+- Sign-off ran its DRC deck on 69 of the die's 345 windows, and 808 of the 35,342
+  compare points of its RTL-to-netlist check rest on random simulation.
 
 Notes on the checks:
 
@@ -54,18 +85,15 @@ Notes on the checks:
   choices, the two clocks' crossings and glitches unchecked and the macros compared
   at their pins. The routed netlist is proved equal to the stitched one register by
   register. The details are in `tools/README.rst`.
-- The hold slack at FF is thin (1.4 ps). The two mutants that survive the default
-  draw change no port in any cycle.
 - Each bank's SRAM clock gate has its own branch of the tree, which shares only the
   upper levels with the bank's stations; a shared branch put the SRAMs 40 ps late and
   was reverted (run route-1).
-- Placement's repair leaves most cells RVT (73%), which the plan allows for leakage.
+- Placement's repair leaves most cells RVT (73%), which the plan allows for leakage,
+  and the 1,313 hold buffers of the ECO are RVT too. The SLVT share is read after the
+  clock tree, before them.
 
-Open items would stand in `signoff/pending`, which is empty; sign-off takes one list of open items, so there is no `tb/pending`. Run
-records are in `runs/`.
-
-Open outside sign-off: the reciprocal's relative error is below 2^-17 and `rcp(1.0)` is
-0x3F7FFFC0, so a projective quad with q = 1 does not return s and t unchanged.
+Sign-off takes one list of open items, `signoff/pending`, so there is no `tb/pending`.
+Run records are in `runs/`.
 
 ## Layout of the repository
 
@@ -75,11 +103,12 @@ Open outside sign-off: the reciprocal's relative error is below 2^-17 and `rcp(1
 | `tb/` | top-level testbench, reference model, simulation models of the macros and the clock gate |
 | `tests/` | model self-check, check scripts and the CI driver; `tests/cases/` holds generated test inputs |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, taps, power grid, scan, placement and report stages |
+| `flow/` | floorplan, pins, taps, power grid, scan, placement, clock tree, routing, ECO, views and report stages |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | interface specification, microarchitecture, plan, design review, integration notes |
 | `runs/` | run table and records |
+| `views/` | the small hand-off views (LEF, Liberty, SDC, pin order), generated by `make views-commit` |
 
 ## Building and testing
 
@@ -101,11 +130,12 @@ these need and calls it.
 | Target | What it does |
 |---|---|
 | `make gds` | synthesis and the layout flow to the merged GDS, with post-route timing |
-| `make views` | LEF, Liberty per corner, netlists, SPEF, SDC and pin order, read back |
+| `make views` | LEF, Liberty per corner, netlists, SPEF, SDC and pin order, read back and held to the port budgets |
+| `make views-commit` | copies the small views into `views/` after a new layout |
 | `make checks` | scan shift, four-state reset, latency, clock, Vt and utilization checks |
 | `make equiv-final` | equivalence of the routed netlist |
 | `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks` |
-| `make picture`, `make picture-routed` | layout pictures |
+| `make picture`, `make picture-routed`, `make picture-congestion` | layout pictures and the congestion map at global route |
 
 Build products go to `build/`. Only SIGNOFF PASS from `signoff run signoff/tcr.toml`
 on a clean rebuild signs the block off.
