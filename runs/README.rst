@@ -97,3 +97,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0
      - 0
      - 8,984
+   * - `release-1.0 <release-1.0.rst>`_
+     - 6fe75b7 (``v1.0``)
+     - full sign-off, PASS
+     - +34.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,984
