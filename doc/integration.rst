@@ -8,8 +8,11 @@ coefficient writes from triangle setup on the north edge, and sends resolved qua
 the texture unit pair on the east edge. Its registers are reached over APB on the
 south edge. The interface specification states the behaviour at every port.
 
-Measured figures come from run signoff-4, the clean rebuild of commit 07d7fbc that
-passed sign-off, and the caption of each table names its source. Timing, clock arrival,
+Measured figures come from run release-1.0, the clean rebuild of the release commit
+6fe75b7 (tag ``v1.0``) that passed sign-off, and the caption of each table names its
+source. Its layout, parasitics and views are byte-identical to those of run signoff-4
+(commit 07d7fbc), on whose build the figures that sign-off does not report were
+measured. Timing, clock arrival,
 power and IR drop are taken from sign-off's own reports of that run. Timing is at SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C) under the block's functional constraints, with
 sign-off's extraction of the routed database. The few figures that sign-off does not
@@ -22,7 +25,7 @@ Outline
 
 The outline has been fixed since RTL freeze.
 
-.. list-table:: Outline and contents (signoff-4)
+.. list-table:: Outline and contents (release-1.0)
    :header-rows: 1
 
    * - Item
@@ -58,12 +61,12 @@ M9             ``VDD`` and ``VSS`` pins on the block's M9 straps, with nothing
 
 Signals inside the block use M2 to M7. The chip's M8 can cross the block between the
 block's M8 straps, which leave 120.7 um of the block's 143.1 um height open on that
-layer (signoff-4). The chip's M9 grid lands on the supply pins.
+layer (release-1.0). The chip's M9 grid lands on the supply pins.
 
 Pins
 ----
 
-.. list-table:: Pins by edge (signoff-4, pin order view)
+.. list-table:: Pins by edge (release-1.0, pin order view)
    :header-rows: 1
 
    * - Edge
@@ -128,9 +131,9 @@ Power grid
 The block's ``VDD`` and ``VSS`` pins are its M9 straps. Inside, the grid runs from M9
 down through M8, M7, M6 and M5 to the M1 and M2 rails, and from M5 to the macros' M4
 supply stripes. The M8 and M9 straps below are read from the routed database of
-signoff-4, and they match the settings of the grid stage.
+release-1.0, and they match the settings of the grid stage.
 
-.. list-table:: Top straps, in um (signoff-4, read from the routed database)
+.. list-table:: Top straps, in um (release-1.0, read from the routed database)
    :header-rows: 1
 
    * - Layer
@@ -175,7 +178,7 @@ inside the block. It feeds each rail at ideal supplies on the block's 11 M9 pin 
 each along its whole length, because the sign-off configuration names no other feed
 points.
 
-.. list-table:: Block part of the drop (signoff-4, sign-off's ir check at TT, 0.70 V)
+.. list-table:: Block part of the drop (release-1.0, sign-off's ir check at TT, 0.70 V)
    :header-rows: 1
 
    * - Rail
@@ -203,7 +206,7 @@ figures are estimates.
 Power
 -----
 
-.. list-table:: Power on the sustained workload (signoff-4, sign-off's power check at TT)
+.. list-table:: Power on the sustained workload (release-1.0, sign-off's power check at TT)
    :header-rows: 1
 
    * - Part
@@ -228,7 +231,7 @@ tree is built to an insertion delay of at most 350 ps to every flop and SRAM clo
 at the slow corner, with skew within 80 ps. The dispatcher and the texture unit are
 built to the same cap, which lets the port budgets stand unchanged between neighbours.
 
-.. list-table:: Nominal clock arrival from the clock port, in ps (signoff-4, sign-off's timing, SRAM pins measured)
+.. list-table:: Nominal clock arrival from the clock port, in ps (release-1.0, sign-off's timing, SRAM pins measured)
    :header-rows: 1
 
    * - Clock
@@ -271,13 +274,13 @@ Each arrival is taken midway between the early and the late arrival, which cance
 5% derates. The ``pclk`` sinks include the three lockup latches of the scan chains,
 which are its latest sinks at SS. The 16 SRAM clock pins are not register sinks and are
 listed apart. The project's clock report judges the tree after clock tree synthesis,
-where signoff-4 gave 248.7 to 270.6 ps at SS with 21.9 ps of skew.
+where release-1.0 gave 248.7 to 270.6 ps at SS with 21.9 ps of skew.
 
 The port budgets count from the mean arrival of the clock at the block's registers,
 not from the clock port. The tree holds the port registers of every edge within 30 ps
 of that mean at every corner, and sign-off allows 45 ps on ``clk``.
 
-.. list-table:: Clock arrival at the port registers, in ps (signoff-4, sign-off's timing)
+.. list-table:: Clock arrival at the port registers, in ps (release-1.0, sign-off's timing)
    :header-rows: 1
 
    * - Edge
@@ -328,7 +331,7 @@ the edge, through logic alone. On the south edge the scan registers are the firs
 of the five chains that start on ``clk`` and the last flops of all eight chains.
 Sign-off's widest offset on ``clk`` is the 13.7 ps of ``u_core_regs.sent_q`` at SS.
 After clock tree synthesis the project's clock report put the port registers within 7.1
-ps of the mean at SS and 6.6 ps at FF in signoff-4. Equal caps do not make the insertion
+ps of the mean at SS and 6.6 ps at FF in release-1.0. Equal caps do not make the insertion
 delays equal. A difference between this block's mean arrival and a neighbour's shifts
 the time available on the paths between them, and the chip's timing with both blocks'
 Liberty models accounts for it. The budgets assume that the chip delivers ``clk`` to
@@ -342,7 +345,7 @@ from the block's mean clock arrival, and a minimum outside delay of 0. The slack
 is what remains inside the block. A setup slack can be added to the outside budget, and
 a hold slack is how far the outside minimum delay may fall below 0.
 
-.. list-table:: Port paths by edge, functional mode, in ps (signoff-4, sign-off's timing)
+.. list-table:: Port paths by edge, functional mode, in ps (release-1.0, sign-off's timing)
    :header-rows: 1
 
    * - Edge
@@ -388,7 +391,7 @@ data ports have 5,000 ps each way against ``scan_clk``. The scan ports then have
 4,700.8 ps of setup slack at SS on ``scan_in`` and 4,654.6 ps on ``scan_out``, and
 22.3 ps and 95.3 ps of hold slack at FF.
 
-The worst slack of the whole block in signoff-4 was +34.8 ps for setup, in functional
+The worst slack of the whole block in release-1.0 was +34.8 ps for setup, in functional
 mode at SS, and +7.9 ps for hold at FF in both modes. In functional mode the worst hold
 path is the APB input of the table (``apb_pwdata[8]``). The flow's extraction reads
 +27.3 ps and +8.1 ps on the same database.
@@ -411,7 +414,7 @@ both directions with ``set_max_delay 909 -ignore_clock_latency`` and take them o
 hold checks. This keeps the skew between the bits of each crossing within one core
 period.
 
-.. list-table:: Worst crossing inside the block, slack against the bound in ps (signoff-4, sign-off's timing)
+.. list-table:: Worst crossing inside the block, slack against the bound in ps (release-1.0, sign-off's timing)
    :header-rows: 1
 
    * - Direction
@@ -472,7 +475,7 @@ The reset pins have no port budget. The block's constraints bound the path from 
 pin to its synchronizer with ``set_max_delay 500 -ignore_clock_latency`` and take both
 pins out of hold checks. Within that bound sign-off times recovery at the synchronizers'
 clear pins and setup at ``u_core_reset.reset_stage`` and ``u_apb_reset.reset_stage``.
-The tightest of these paths in signoff-4, from ``rst_n``, had 334.1 ps of slack at SS.
+The tightest of these paths in release-1.0, from ``rst_n``, had 334.1 ps of slack at SS.
 In the timing models ``rst_n`` has a setup arc against ``clk`` and ``presetn`` one
 against ``pclk``, with no hold arc, and the header gives neither pin a budget. The chip
 must bound the path from its reset source to each pin. In flat timing it must keep the
@@ -486,7 +489,7 @@ chains balanced within one flop of each other, with 11,351 flops in all. In shif
 ``scan_clk`` runs at 100 MHz on both ``clk`` and ``pclk``, with ``test_mode`` and
 ``scan_en`` at 1. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (signoff-4)
+.. list-table:: Scan chains (release-1.0)
    :header-rows: 1
 
    * - Chain
@@ -528,7 +531,7 @@ chains balanced within one flop of each other, with 11,351 flops in all. In shif
 
 The length is the number of shift cycles from ``scan_in`` to ``scan_out``. Chains 3, 6
 and 7 start with ``pclk`` flops and have a lockup latch where they pass to the ``clk``
-flops. The scan shift simulation of signoff-4 passed all eight chains with ``pclk`` at 0
+flops. The scan shift simulation of release-1.0 passed all eight chains with ``pclk`` at 0
 and at ±2.5 ns from ``clk``.
 
 ``test_mode`` bypasses the reset synchronizers, enables every clock gate through its
@@ -642,23 +645,23 @@ mean insertion delay of each clock at the model's corner. The arcs count from th
 clock port, so against the model an input's external delay is its budget plus that
 delay, and an output's is its budget less that delay. Because the models carry no
 driver on the clock ports, the header's delays are lower than sign-off's mean arrival
-(230.2 ps against 243.5 ps for ``clk`` at SS in signoff-4).
+(230.2 ps against 243.5 ps for ``clk`` at SS in release-1.0).
 
 The six small views (``tcr.lef``, ``tcr_ss.lib``, ``tcr_ff.lib``, ``tcr_func.sdc``,
 ``tcr_shift.sdc`` and ``tcr_pin_order.txt``) are also committed in ``views/``. After a
 new layout, ``make views-commit`` copies them there from ``build/views`` once ``make
 views`` has passed. Sign-off's rebuilt check compares each committed file with the one
-that its clean rebuild writes, the timing models entry by entry. In signoff-4 all six
+that its clean rebuild writes, the timing models entry by entry. In release-1.0 all six
 matched.
 
-In signoff-4 the read back found 596 pins in the abstract, both models and the pin
+In release-1.0 the read back found 596 pins in the abstract, both models and the pin
 order, and 596 ports in the netlist. Every loaded net was annotated in both SPEF files,
 and the GDS top cell measured 227.664 x 143.100 um. The SS model met every budget, as
 the table shows. Because the model is timed alone, with ideal input transitions and the
 header's insertion delays, its margins differ from the port slacks of section Port
 timing by up to 41 ps.
 
-.. list-table:: Margins of the SS model against the port budgets, in ps (signoff-4, ``make views``)
+.. list-table:: Margins of the SS model against the port budgets, in ps (release-1.0, ``make views``)
    :header-rows: 1
 
    * - Edge
@@ -708,7 +711,8 @@ budget, and of these only the two resets have arcs (section Resets).
 Status
 ------
 
-A clean rebuild of commit 07d7fbc gave SIGNOFF PASS in both modes at SS, TT and FF
-(run signoff-4). All 30 applicable sign-off checks passed, the rebuilt check among them,
-and the 32 project checks passed. The README gives the measured figures against the
+A clean rebuild of the release commit 6fe75b7 gave SIGNOFF PASS in both modes at SS,
+TT and FF (run release-1.0). All 29 applicable sign-off checks passed, the rebuilt
+check among them (the record check reads N/A in a run that writes the record), and
+the 32 project checks passed. The README gives the measured figures against the
 targets.

@@ -10,37 +10,40 @@ so one quad leaves every two clocks.
 
 ![Routed layout](doc/images/tcr_routed.png)
 
-The picture shows the routed layout of run signoff-4 (commit 07d7fbc): the two macro rows
+The picture shows the routed layout of run release-1.0 (commit 6fe75b7): the two macro rows
 against the north and south edges with their pin channels, the logic in the central
 channel and the east region, and the signal wires on M2 to M7.
 
 ## Status
 
-A clean rebuild of commit 07d7fbc by `make signoff` gave **SIGNOFF PASS** in both
-modes at SS, TT and FF, with the committed hand-off views rebuilt equal and the outline
-goal met, and all 32 project checks passed (run signoff-4). The RTL is frozen at commit
-fd3979b with the outline below (runs/freeze.rst); the synchronizer wrapper has since
-gained a simulation-only option that synthesis never reads. Every figure in the table comes from run signoff-4 unless the
-row names another.
+Release 1.0 is commit 6fe75b7, tagged `v1.0`. A clean rebuild of it by `make signoff`
+gave **SIGNOFF PASS** in both modes at SS, TT and FF, with the committed hand-off views
+rebuilt equal and the outline goal met, and all 32 project checks passed (run
+release-1.0). runs/release-1.0.rst holds the whole sign-off summary, the clock report,
+the latency of every bank and the checksums of the GDS, SPEF and netlists. The layout
+and every figure equal those of run signoff-4 (commit 07d7fbc). The RTL is frozen at
+commit fd3979b with the outline below (runs/freeze.rst); the synchronizer wrapper has
+since gained a simulation-only option that synthesis never reads. Every figure in the
+table comes from run release-1.0 unless the row names another.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +34.8 ps (func, SS) | signoff-4 |
-| Hold, both modes, SS/TT/FF | slack ≥ 0 | +7.9 ps (func and shift, FF) | signoff-4 |
-| Setup margin kept (plan) | ≥ 20 ps at SS | +34.8 ps | signoff-4 |
-| Hold margin kept (plan) | ≥ 5 ps at FF | +7.9 ps | signoff-4 |
-| Clock insertion delay, clk, SS | ≤ 350 ps | 248.7 to 270.6 ps | signoff-4, clock report |
-| Clock skew, clk, SS | ≤ 80 ps | 21.9 ps | signoff-4, clock report |
-| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.1 ps at SS, 6.6 ps at FF | signoff-4, clock report |
-| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | signoff-4, latency test |
-| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | signoff-4, bench workload |
-| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | signoff-4, bench workload |
-| SLVT share of cells | ≤ 32% | 7.5% | signoff-4, design report |
+| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +34.8 ps (func, SS) | release-1.0 |
+| Hold, both modes, SS/TT/FF | slack ≥ 0 | +7.9 ps (func and shift, FF) | release-1.0 |
+| Setup margin kept (plan) | ≥ 20 ps at SS | +34.8 ps | release-1.0 |
+| Hold margin kept (plan) | ≥ 5 ps at FF | +7.9 ps | release-1.0 |
+| Clock insertion delay, clk, SS | ≤ 350 ps | 248.7 to 270.6 ps | release-1.0, clock report |
+| Clock skew, clk, SS | ≤ 80 ps | 21.9 ps | release-1.0, clock report |
+| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.1 ps at SS, 6.6 ps at FF | release-1.0, clock report |
+| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | release-1.0, latency test |
+| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | release-1.0, bench workload |
+| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | release-1.0, bench workload |
+| SLVT share of cells | ≤ 32% | 7.5% | release-1.0, design report |
 | Utilization at RTL freeze, 1.6:1 | 52% | 52.02%, aspect 1.600 | place-1 |
-| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | signoff-4 |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | signoff-4 |
-| Static IR drop per rail | ≤ 2% | 1.11% | signoff-4 |
-| Cells | about 50,000 (ceiling 100,000) | 47,522 synthesized, 57,874 after layout | signoff-4 |
+| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | release-1.0 |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | release-1.0 |
+| Static IR drop per rail | ≤ 2% | 1.11% | release-1.0 |
+| Cells | about 50,000 (ceiling 100,000) | 47,522 synthesized, 57,874 after layout | release-1.0 |
 
 The outline, frozen with the RTL: core 225.504 × 140.940 um, die 227.664 × 143.100 um.
 Power on the sustained workload is 58.4 mW at TT, 31.0 mW of it in the macros, whose
@@ -55,7 +58,7 @@ kit's typical-only SRAM view with a 10% derate, so those figures are estimates.
   the M9 supply pins clear, Liberty models at SS and FF with the port budgets in their
   header, netlists, SPEF, SDC and the pin order. The small ones are committed in
   `views/` and sign-off compares them with the clean rebuild. The integration notes
-  (doc/integration.rst) carry the figures of run signoff-4.
+  (doc/integration.rst) carry the figures of run release-1.0.
 
 ### Open
 
