@@ -163,3 +163,40 @@ the fixed read latency. The last column gives the outcome of that test or run at
      - +test=core_reset (``coef_valid`` held through the reset, the first write
        accepted after it read back), +test=apb_reset
      - passes
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check leaves two survivors in its default draw, and a second draw
+with another seed left a clock-crossing case. Each is to be caught by a test or, where
+no port can differ, proved equal to the RTL at the ports from reset by the
+equivalence checker. The design and the draw stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 40 22
+
+   * - Mutant
+     - Change
+     - What was run
+     - Outcome
+   * - 20 (default draw)
+     - ``valid`` stuck at 1 in ``valid && cube`` (``tcr_cube_front``, the logic of
+       ``flag``)
+     - Proof of the mutated RTL against the RTL from reset, for the whole block and
+       for ``tcr_datapath`` with its inputs free. Both ran out of their time budget
+       without an answer (1,332 s and 3,310 s of search).
+     - open, no test and no proof
+   * - 27 (default draw)
+     - ``rst`` stuck at 0 in ``!rst`` (``tcr_datapath``, the logic of ``op_take``)
+     - Proof for the whole block from reset, which ran out of its budget without an
+       answer. A proof on the smallest unit that holds every reader of ``op_take``
+       is being written.
+     - open, no committed proof
+   * - 103 (second draw)
+     - ``~x_snap_ack`` stuck at 1 (``tcr_core_regs``, the logic of ``snap_take``)
+     - Every testbench run with ``TCR_SYNC_JITTER`` defined, so that each
+       synchronizer takes two or three destination edges at random (``make
+       sim-jitter``, seeds 1 to 3, in CI). The 33 runs pass on the RTL and all fail on
+       a copy whose snapshot acknowledge is tied low. On the mutant they still pass.
+     - open, the option does not yet expose it
