@@ -185,13 +185,13 @@ equivalence checker. The design and the draw stay as they are.
        ``flag``)
      - Proof of the mutated RTL against the RTL from reset, for the whole block and
        for ``tcr_datapath`` with its inputs free. Both ran out of their time budget
-       without an answer (1,332 s and 3,310 s of search).
+       without an answer (870 s and 3,310 s of search).
      - open, no test and no proof
    * - 27 (default draw)
      - ``rst`` stuck at 0 in ``!rst`` (``tcr_datapath``, the logic of ``op_take``)
-     - Proof for the whole block from reset, which ran out of its budget without an
-       answer. A proof on the smallest unit that holds every reader of ``op_take``
-       is being written.
+     - Proof for the whole block from reset, which ran out of its budget (1,332 s of
+       search) without an answer. A proof on the smallest unit that holds every
+       reader of ``op_take`` is being written.
      - open, no committed proof
    * - 103 (second draw)
      - ``~x_snap_ack`` stuck at 1 (``tcr_core_regs``, the logic of ``snap_take``)
