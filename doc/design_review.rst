@@ -190,8 +190,8 @@ equivalence checker. The design and the draw stay as they are.
    * - 27 (default draw)
      - ``rst`` stuck at 0 in ``!rst`` (``tcr_datapath``, the logic of ``op_take``)
      - Proof for the whole block from reset, which ran out of its budget (1,332 s of
-       search) without an answer. A proof on the smallest unit that holds every
-       reader of ``op_take`` is being written.
+       search) without an answer. A proof on a smaller unit that holds every
+       reader of ``op_take`` is not yet in the repository.
      - open, no committed proof
    * - 103 (second draw)
      - ``~x_snap_ack`` stuck at 1 (``tcr_core_regs``, the logic of ``snap_take``)
