@@ -53,11 +53,22 @@ STAGE_TIMING := flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(eval $(call stage_rule,detail_place,cts,$(STAGE_TIMING)))
 $(eval $(call stage_rule,cts,global_route,$(STAGE_TIMING)))
 $(eval $(call stage_rule,global_route,detail_route,$(SDC_FUNC) $(SDC_SHIFT)))
-$(eval $(call stage_rule,detail_route,eco,$(STAGE_TIMING)))
-$(eval $(call stage_rule,eco,fill))
+
+# eco on the routed database, one mode and corner a session: hold in both modes at the
+# fast corner, then setup at the slow one
+define eco_rule
+$(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(1).odb $(call stamp,$(2),flow/eco.tcl flow/eco_route.tcl $(FLOW_SETTINGS) $(STAGE_TIMING))
+	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_CHECK=$(5) \
+	  $$(PNR) flow/eco.tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+	grep -h '^$(2)' $(FLOW_DIR)/logs/$(2).log
+endef
+$(eval $(call eco_rule,detail_route,eco_hold_func,func,fast,hold))
+$(eval $(call eco_rule,eco_hold_func,eco_hold_shift,shift,fast,hold))
+$(eval $(call eco_rule,eco_hold_shift,eco_setup,func,slow,setup))
+$(eval $(call stage_rule,eco_setup,fill))
 $(eval $(call stage_rule,fill,final))
 
-$(FLOW_DIR)/detail_route.odb: private THREADS = 8
+$(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/eco_hold_func.odb $(FLOW_DIR)/eco_hold_shift.odb $(FLOW_DIR)/eco_setup.odb: private THREADS = 8
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 
 # GDS with the cells' own layouts; the SRAMs have none and stay empty
@@ -93,7 +104,7 @@ $(foreach stage,global_place detail_place,$(foreach mode,func shift,$(eval $(cal
 $(FLOW_DIR)/reports/global_place_shift.timing: $(FLOW_DIR)/reports/global_place_func.timing
 $(FLOW_DIR)/reports/detail_place_shift.timing: $(FLOW_DIR)/reports/detail_place_func.timing
 
-.PHONY: floorplan gpl place cts route eco final gds route-timing picture picture-routed check-floorplan
+.PHONY: floorplan gpl place cts route eco final gds route-timing picture picture-routed picture-congestion check-floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 gpl: $(FLOW_DIR)/reports/global_place_func.timing $(FLOW_DIR)/reports/global_place_shift.timing
@@ -104,7 +115,7 @@ cts: $(FLOW_DIR)/cts.odb
 
 route: $(FLOW_DIR)/detail_route.odb
 
-eco: $(FLOW_DIR)/eco.odb
+eco: $(FLOW_DIR)/eco_setup.odb
 
 final: $(FLOW_DIR)/final.odb
 
@@ -124,6 +135,19 @@ picture-routed: $(FLOW_DIR)/tcr_routed.png
 $(FLOW_DIR)/tcr_routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/final.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
+
+# routing use at global route, in tiles of four gcells, and the units that cross the
+# fullest tiles
+CONGESTION_TILE ?= 4
+CONGESTION_TILES ?= 8
+
+picture-congestion: $(FLOW_DIR)/tcr_congestion.png
+
+$(FLOW_DIR)/tcr_congestion.png: $(FLOW_DIR)/global_route.odb flow/congestion.tcl flow/congestion_picture.py
+	CONGESTION_TILE=$(CONGESTION_TILE) CONGESTION_TILES=$(CONGESTION_TILES) $(PNR) flow/congestion.tcl \
+	  > $(FLOW_DIR)/logs/congestion.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/congestion.log; exit 1; }
+	python3 flow/congestion_picture.py --csv $(FLOW_DIR)/reports/global_route_congestion.csv --output $@
+	cat $(FLOW_DIR)/reports/global_route_congestion.rpt
 
 CHECK_DEF ?= $(FLOW_DIR)/detail_place.def
 
@@ -246,9 +270,9 @@ VIEW_CORNERS := ss ff
 VIEW_ROLE_ss := slow
 VIEW_ROLE_ff := fast
 
-VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _lvs.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.v _lvs.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
 VIEWS_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
-VIEWS := $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pin_order.txt
+VIEWS := $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_MODELS) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_pin_order.txt
 
 VIEWS_ENV := TOP=$(TOP) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CLOCKS=$(VIEWS_CLOCKS) \
   VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_ROLES="$(foreach corner,$(VIEW_CORNERS),$(VIEW_ROLE_$(corner)))"
@@ -261,6 +285,10 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DB) flow/views_layout.tcl $(FLOW_SETTINGS) $(SDC_FUNC
 	mkdir -p $(VIEWS_WORK)
 	$(call run_views,views_layout,VIEWS_EXTRACT_OPTIONS="$(VIEWS_EXTRACT_OPTIONS)")
 
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DB) flow/views_abstract.tcl $(FLOW_SETTINGS)
+	mkdir -p $(VIEWS_WORK)
+	$(call run_views,views_abstract)
+
 # The models come from a copy of the functional constraints without driving cells,
 # because a driver on the clock port can be counted into every arc, and the chip
 # brings its own.
@@ -270,7 +298,8 @@ $(VIEWS_WORK)/$(TOP)_model.sdc: $(SDC_FUNC)
 
 # one session a corner, because a model written with several corners loaded takes
 # the slow clock-to-output at the fast corner too
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_model.sdc $(VIEWS_DB) flow/views_timing.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_WORK)/$(TOP)_model.sdc $(VIEWS_DB) \
+  flow/views_timing.tcl $(FLOW_SETTINGS)
 	$(call run_views,views_timing,VIEW_CORNER=$* VIEW_ROLE=$(VIEW_ROLE_$*) VIEW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc,_$*)
 
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
@@ -283,16 +312,25 @@ $(VIEWS_DIR)/$(TOP)_pin_order.txt: $(VIEWS_PIN_ORDER)
 	mkdir -p $(@D)
 	cp $< $@
 
-# read back
-$(VIEWS_WORK)/check.log: $(VIEWS) flow/views_check.tcl flow/views_gds.py
+# read back, and the slow model against the port budgets in its header
+$(VIEWS_WORK)/check.log: $(VIEWS) flow/views_check.tcl flow/views_budgets.tcl flow/views_gds.py
 	$(call run_views,views_check,,_run)
+	$(call run_views,views_budgets,VIEW_CORNER=ss)
 	$(GDS_PYTHON) flow/views_gds.py --gds $(VIEWS_DIR)/$(TOP).gds --lef $(VIEWS_DIR)/$(TOP).lef \
 	  --top $(TOP) >> $(VIEWS_WORK)/views_check_run.log 2>&1 || { tail -5 $(VIEWS_WORK)/views_check_run.log; exit 1; }
-	grep '^views ' $(VIEWS_WORK)/views_check_run.log > $@
+	grep -h '^views ' $(VIEWS_WORK)/views_check_run.log $(VIEWS_WORK)/views_budgets.log > $@
 
-.PHONY: views
+.PHONY: views views-commit
 views: $(VIEWS_WORK)/check.log
 	cat $<
+
+# The small views are committed in views/, where sign-off compares them with those of the
+# clean rebuild. After a new layout this target refreshes them from the checked build.
+VIEWS_COMMITTED := $(addprefix $(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc _pin_order.txt)
+
+views-commit: $(VIEWS_WORK)/check.log
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	git status --short views
 
 # sign-off
 # The products of synthesis, layout, views, simulation and checks are removed and made

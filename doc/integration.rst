@@ -2,56 +2,457 @@ Andradite-TCR integration notes
 ===============================
 
 Andradite-TCR (``tcr``) is the texture coordinate resolver of one shader cluster, and
-the GPU carries 32 of them. It is delivered as one flat hard block in ASAP7 with a
-core of about 218 x 136 um, clocked at 1.1 GHz. It takes quad requests from the
-cluster's dispatcher on the west edge and coefficient writes from triangle setup on
-the north edge, and sends resolved quads to the texture unit pair on the east edge.
-Its registers are reached over APB on the south edge. The interface specification
-states the behaviour at every port.
+the GPU carries 32 of them. It is delivered as one flat hard block in ASAP7, clocked
+at 1.1 GHz. It takes quad requests from the cluster's dispatcher on the west edge and
+coefficient writes from triangle setup on the north edge, and sends resolved quads to
+the texture unit pair on the east edge. Its registers are reached over APB on the
+south edge. The interface specification states the behaviour at every port.
 
-Ports and edges
----------------
+Measured figures come from run release-1.0, the clean rebuild of the release commit
+6fe75b7 (tag ``v1.0``) that passed sign-off, and the caption of each table names its
+source. Its layout, parasitics and views are byte-identical to those of run signoff-4
+(commit 07d7fbc), on whose build the figures that sign-off does not report were
+measured. Timing, clock arrival,
+power and IR drop are taken from sign-off's own reports of that run. Timing is at SS
+(0.63 V, 100 C) and FF (0.77 V, 0 C) under the block's functional constraints, with
+sign-off's extraction of the routed database. The few figures that sign-off does not
+report, such as the arrival at the SRAM clock pins, were measured on the same database
+with the same extraction and constraints. Coordinates are in um from the lower-left
+corner of the die.
 
-=======  ==========================================  =====  =====  ==================  ================
-Edge     Ports                                       Pins   Layer  Neighbour           Outside budget
-=======  ==========================================  =====  =====  ==================  ================
-West     ``req_valid``, ``req_ready``, ``req_data``  66     M4     dispatcher          320 ps each way
-North    ``coef_valid``, ``coef_ready``,             130    M5     triangle setup      455 ps each way
-         ``coef_data``
-East     ``res_valid``, ``res_ready``, ``res_data``  290    M4     texture unit pair   365 ps each way
-South    ``apb_*``                                   88     M5     APB                 5.0 ns each way
-South    ``clk``, ``rst_n``, ``pclk``, ``presetn``   4      M5     clock and reset
-South    ``test_mode``, ``scan_en``, ``scan_in``,    18     M5     tester
-         ``scan_out``
-=======  ==========================================  =====  =====  ==================  ================
+Outline
+-------
 
-The West pins lie within the central 52 um of the west edge, between the macro rows.
-The North pins lie over the north macro row near the middle of the field, and the
-East pins along the whole east edge. The clock and reset pins are at the centre of
-the south edge, and the APB and test pins on the south edge east of the macro field.
-The order of the pins along each edge is given in the pin order file, which the flow
-writes from the placed pins and which is delivered with the layout. Every port is
-timed with a ``BUFx2_ASAP7_75t_R`` driving it and a 5 fF load.
+The outline has been fixed since RTL freeze.
 
-Signals use M1 to M7. M8 and M9 carry only power, the block's own straps and its
-supply pins on M9, where the chip's grid meets them.
+.. list-table:: Outline and contents (release-1.0)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 227.664 x 143.100 um, 32,578.7 um2
+   * - core
+     - 225.504 x 140.940 um, 31,782.5 um2, with its lower-left corner at (1.080, 1.080)
+   * - macro rows
+     - south y = 1.080 to 43.080, north y = 99.984 to 141.984
+   * - macro field
+     - x = 5.076 to 166.596
+   * - cells
+     - 57,874 cells of 8,984.0 um2, 4,844 taps and 16 macros, 55.2% of the core
+
+The cells include the 1,313 hold buffers that the ECO stage inserted in functional mode
+at FF.
+
+Abstract
+--------
+
+The abstract is ``tcr.lef``. It blocks the signal layers over the whole block and
+leaves the two power layers to the chip's grid, apart from the block's straps.
+
+=============  ==================================================================
+Layer          Contents of the abstract
+=============  ==================================================================
+M1 to M7       obstruction over the whole block, and the signal pins
+M8             obstruction over the block's ``VDD`` and ``VSS`` straps only
+M9             ``VDD`` and ``VSS`` pins on the block's M9 straps, with nothing
+               over them
+=============  ==================================================================
+
+Signals inside the block use M2 to M7. The chip's M8 can cross the block between the
+block's M8 straps, which leave 120.7 um of the block's 143.1 um height open on that
+layer (release-1.0). The chip's M9 grid lands on the supply pins.
+
+Pins
+----
+
+.. list-table:: Pins by edge (release-1.0, pin order view)
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layer
+     - Centres along the edge (um)
+     - Pitch (um)
+     - Neighbour
+   * - West
+     - ``req_valid``, ``req_ready``, ``req_data``
+     - 66
+     - M4
+     - y = 65.292 to 77.772
+     - 0.192
+     - dispatcher
+   * - North
+     - ``coef_valid``, ``coef_ready``, ``coef_data``
+     - 130
+     - M5
+     - x = 73.452 to 98.220
+     - 0.192
+     - triangle setup
+   * - East
+     - ``res_valid``, ``res_ready``, ``res_data``
+     - 290
+     - M4
+     - y = 43.788 to 99.276
+     - 0.192
+     - texture unit pair
+   * - South
+     - ``rst_n``, ``clk``, ``pclk``, ``presetn``
+     - 4
+     - M5
+     - x = 108.684 to 111.708
+     - 1.008
+     - clock and reset
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``,
+       ``apb_pprot``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 106
+     - M5
+     - x = 186.492 to 206.652
+     - 0.192
+     - APB and tester
+
+Each pin is 24 nm wide and reaches 84 nm into the die from its edge. Within a run the
+ports follow the order of the table, and the bits of each bus rise from bit 0, south to
+north on the west and east edges and west to east on the north and south edges. The
+West pins lie in the central channel between the macro rows, the North pins over the
+north macro row and the East pins beside the east region. The clock and reset pins lie
+under the pin channel of bank B6, next to the centre of the south edge.
+
+The pin order view, ``tcr_pin_order.txt``, gives each edge with its pin count and then
+every pin with its layer and centre (x, y). It is written from the placed pins. Every
+port is timed with a ``BUFx2_ASAP7_75t_R`` driving it and a 5 fF load.
+
+Power grid
+----------
+
+The block's ``VDD`` and ``VSS`` pins are its M9 straps. Inside, the grid runs from M9
+down through M8, M7, M6 and M5 to the M1 and M2 rails, and from M5 to the macros' M4
+supply stripes. The M8 and M9 straps below are read from the routed database of
+release-1.0, and they match the settings of the grid stage.
+
+.. list-table:: Top straps, in um (release-1.0, read from the routed database)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - ``VSS`` centres
+     - ``VDD`` centres
+     - Straps per net
+     - Extent
+   * - M8
+     - horizontal
+     - 1.600
+     - 21.600
+     - y = 3.080 + 21.6 k
+     - y = 6.280 + 21.6 k
+     - 7 (k = 0 to 6)
+     - x = 1.808 to 219.880 (``VSS``), 2.896 to 223.080 (``VDD``)
+   * - M9
+     - vertical
+     - 1.600
+     - 21.600
+     - x = 3.080 + 21.6 k
+     - x = 6.280 + 21.6 k
+     - 11 (k = 0 to 10)
+     - y = 1.071 to 142.029
+
+The first ``VSS`` strap of each layer is centred 2.0 um inside the core edge, and each
+``VDD`` strap is centred 3.2 um beyond its ``VSS`` strap, 1.6 um clear of it. A chip
+grid with the same width, pitch and centres lands on the block's straps. A chip M9 strap
+over the block must lie on a pin of the same net, and a chip M8 strap that crosses the
+block must keep the layer's spacing to the block's M8 straps, which the abstract
+obstructs.
+
+Static IR drop
+--------------
+
+The specification allows a static drop of 2% on each rail. In a hierarchy that limit
+covers the whole path from the chip's supply to the cells, and the chip grid's drop to
+the block's M9 pins adds to the drop inside the block. Sign-off measures only the part
+inside the block. It feeds each rail at ideal supplies on the block's 11 M9 pin shapes,
+each along its whole length, because the sign-off configuration names no other feed
+points.
+
+.. list-table:: Block part of the drop (release-1.0, sign-off's ir check at TT, 0.70 V)
+   :header-rows: 1
+
+   * - Rail
+     - Block drop
+     - Worst point
+     - Left for the chip grid within 2%
+   * - ``VDD``
+     - 1.08% (7.59 mV)
+     - (76.599, 141.210)
+     - 0.92% (6.41 mV)
+   * - ``VSS``
+     - 1.11% (7.80 mV)
+     - (76.194, 127.440)
+     - 0.89% (6.20 mV)
+
+Both worst points lie in the pin channel of bank B1, in the north macro row. On ``VDD``
+it is the input buffer of ``coef_data[58]`` at the north edge, and on ``VSS`` a clock
+buffer further down the channel. The chip grid must hold its drop to the block's M9 pins
+within what the table leaves. The drop along the M9 straps over the block is counted in
+the chip's part, because sign-off takes the pin shapes as ideal. The drop was measured
+at the typical corner with the sustained workload's activity. It was not measured at the
+slow corner (0.63 V), where 2% is 12.6 mV. Because the macros' power is assumed, the
+figures are estimates.
+
+Power
+-----
+
+.. list-table:: Power on the sustained workload (release-1.0, sign-off's power check at TT)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - macros
+     - 31.0 mW
+   * - cells
+     - 27.4 mW
+   * - block
+     - 58.4 mW
+
+The macros are assumed to draw 20 mW at full rate (1.5 mW for each of eight
+``fakeram_256x64`` and 1.0 mW for each of eight ``fakeram7_256x32``), and sign-off
+adds this to what the SRAM view states. The macro figure is therefore an estimate.
 
 Clocks
 ------
 
 ``clk`` (909 ps) and ``pclk`` (10 ns) are asynchronous to each other. Each has its
-own tree inside the block, from its port at the centre of the south edge. The
-``clk`` tree is built to an insertion delay of at most 350 ps to every flop and SRAM
-clock pin at the slow corner, with skew within 80 ps. The dispatcher and the texture unit are built
-to the same cap, which lets the port budgets stand unchanged between neighbours.
+own tree inside the block, from its port at the centre of the south edge. The ``clk``
+tree is built to an insertion delay of at most 350 ps to every flop and SRAM clock pin
+at the slow corner, with skew within 80 ps. The dispatcher and the texture unit are
+built to the same cap, which lets the port budgets stand unchanged between neighbours.
+
+.. list-table:: Nominal clock arrival from the clock port, in ps (release-1.0, sign-off's timing, SRAM pins measured)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register sinks
+     - Insertion
+     - Skew
+     - Mean over registers
+     - SRAM clock pins
+   * - ``clk``
+     - SS
+     - 11,280
+     - 229.8 to 257.1
+     - 27.3
+     - 243.5
+     - 248.5 to 254.5
+   * - ``clk``
+     - FF
+     - 11,280
+     - 136.5 to 157.1
+     - 20.6
+     - 146.4
+     - 149.0 to 153.9
+   * - ``pclk``
+     - SS
+     - 78
+     - 117.4 to 123.1
+     - 5.7
+     - 118.3
+     -
+   * - ``pclk``
+     - FF
+     - 78
+     - 72.0 to 73.6
+     - 1.5
+     - 72.8
+     -
+
+Each arrival is taken midway between the early and the late arrival, which cancels the
+5% derates. The ``pclk`` sinks include the three lockup latches of the scan chains,
+which are its latest sinks at SS. The 16 SRAM clock pins are not register sinks and are
+listed apart. The project's clock report judges the tree after clock tree synthesis,
+where release-1.0 gave 248.7 to 270.6 ps at SS with 21.9 ps of skew.
 
 The port budgets count from the mean arrival of the clock at the block's registers,
-not from the clock port, and the tree holds the port registers of every edge within
-30 ps of that mean at every corner. Equal caps do not make the insertion delays equal. A
-difference between this block's mean arrival and a neighbour's shifts the time
-available on the paths between them, and the chip's timing with both blocks' Liberty
-models accounts for it. The budgets assume that the chip delivers ``clk`` to
+not from the clock port. The tree holds the port registers of every edge within 30 ps
+of that mean at every corner, and sign-off allows 45 ps on ``clk``.
+
+.. list-table:: Clock arrival at the port registers, in ps (release-1.0, sign-off's timing)
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Registers
+     - SS arrival
+     - SS offset from the mean
+     - FF arrival
+     - FF offset from the mean
+   * - West
+     - ``clk``
+     - 85
+     - 237.1 to 245.2
+     - -6.4 to +1.8
+     - 143.3 to 148.5
+     - -3.1 to +2.2
+   * - North
+     - ``clk``
+     - 111
+     - 238.0 to 245.5
+     - -5.4 to +2.0
+     - 144.1 to 149.3
+     - -2.3 to +2.9
+   * - East
+     - ``clk``
+     - 294
+     - 229.8 to 248.2
+     - -13.7 to +4.7
+     - 141.3 to 150.9
+     - -5.1 to +4.5
+   * - South, scan
+     - ``clk``
+     - 13
+     - 237.1 to 253.9
+     - -6.4 to +10.4
+     - 143.8 to 151.4
+     - -2.6 to +5.0
+   * - South, APB
+     - ``pclk``
+     - 49
+     - 117.4 to 120.3
+     - -0.9 to +2.0
+     - 72.0 to 73.5
+     - -0.8 to +0.7
+
+A port register is one that an input of the edge reaches, or that reaches an output of
+the edge, through logic alone. On the south edge the scan registers are the first flops
+of the five chains that start on ``clk`` and the last flops of all eight chains.
+Sign-off's widest offset on ``clk`` is the 13.7 ps of ``u_core_regs.sent_q`` at SS.
+After clock tree synthesis the project's clock report put the port registers within 7.1
+ps of the mean at SS and 6.6 ps at FF in release-1.0. Equal caps do not make the insertion
+delays equal. A difference between this block's mean arrival and a neighbour's shifts
+the time available on the paths between them, and the chip's timing with both blocks'
+Liberty models accounts for it. The budgets assume that the chip delivers ``clk`` to
 neighbouring blocks' clock ports without further offset.
+
+Port timing
+-----------
+
+Each port is constrained with the specification's budget outside the block, counted
+from the block's mean clock arrival, and a minimum outside delay of 0. The slack below
+is what remains inside the block. A setup slack can be added to the outside budget, and
+a hold slack is how far the outside minimum delay may fall below 0.
+
+.. list-table:: Port paths by edge, functional mode, in ps (release-1.0, sign-off's timing)
+   :header-rows: 1
+
+   * - Edge
+     - Outside budget
+     - Setup slack at SS, inputs
+     - Setup slack at SS, outputs
+     - Hold slack at FF, inputs
+     - Hold slack at FF, outputs
+   * - West
+     - 320
+     - 124.1
+     - 254.7
+     - 21.3
+     - 96.2
+   * - North
+     - 455
+     - 78.2
+     - 176.9
+     - 20.7
+     - 77.9
+   * - East
+     - 365
+     - 196.8
+     - 260.4
+     - 19.4
+     - 51.6
+   * - South, scan on ``clk``
+     - 320
+     - 291.6
+     - 241.7
+     - 22.8
+     - 94.9
+   * - South, APB on ``pclk``
+     - 5,000
+     - 4,009.2
+     - 4,373.3
+     - 7.9
+     - 133.4
+
+The scan inputs of the table are those of chains 0, 1, 2, 4 and 5. The other three
+reach ``pclk`` registers and are covered in section Clock crossings. In shift mode the
+data ports have 5,000 ps each way against ``scan_clk``. The scan ports then have
+4,700.8 ps of setup slack at SS on ``scan_in`` and 4,654.6 ps on ``scan_out``, and
+22.3 ps and 95.3 ps of hold slack at FF.
+
+The worst slack of the whole block in release-1.0 was +34.8 ps for setup, in functional
+mode at SS, and +7.9 ps for hold at FF in both modes. In functional mode the worst hold
+path is the APB input of the table (``apb_pwdata[8]``). The flow's extraction reads
++27.3 ps and +8.1 ps on the same database.
+
+Each budget counts from the clock pin of one register near the mean arrival, which the
+timer picks when it reads the constraints (``u_req_port.reg_word[27]`` for ``clk`` at SS
+in sign-off). A register behind a clock gate can lie as near the mean with its early and
+late arrivals further apart. A session on the same database and extraction that picked
+such a register read the ``coef_ready`` output about 30 ps tighter at SS, for setup and
+for hold alike, and port figures from another session can differ from the table by that
+much.
+
+Clock crossings
+---------------
+
+Paths between ``clk`` and ``pclk`` pass through two-flop synchronizers and held
+handshake data, and with ``scan_en`` at 0 also through the scan connections where
+chains 3, 6 and 7 pass between the two clocks. The block's constraints bound them in
+both directions with ``set_max_delay 909 -ignore_clock_latency`` and take them out of
+hold checks. This keeps the skew between the bits of each crossing within one core
+period.
+
+.. list-table:: Worst crossing inside the block, slack against the bound in ps (release-1.0, sign-off's timing)
+   :header-rows: 1
+
+   * - Direction
+     - Bound
+     - Slack at SS
+     - Slack at FF
+     - Path
+   * - ``clk`` to ``pclk``
+     - 909
+     - 584.4
+     - 748.1
+     - ``u_core_regs.x_snap_idle`` to ``u_apb_regs.apb_prdata[0]``
+   * - ``pclk`` to ``clk``
+     - 909
+     - 492.7
+     - 710.4
+     - ``u_apb_regs.x_cfg_lod_offset[5]`` to ``u_core_regs.cfg_lod_offset[5]``
+   * - ``clk`` to ``pclk``, from a port
+     - 909
+     - 252.7
+     - 390.2
+     - ``scan_in[3]`` to ``u_apb_reset.reset_stage``
+
+The scan inputs ``scan_in[3]``, ``scan_in[6]`` and ``scan_in[7]`` start their chains on
+``pclk`` registers. Like the other scan inputs they have a 320 ps budget against ``clk``
+in the block's constraints, so their paths cross from ``clk`` to ``pclk`` and fall under
+the bound, with no hold check. In the timing models their setup and hold arcs are
+against ``pclk``. The chip must apply ``set_max_delay 909 -ignore_clock_latency`` from
+``clk`` to ``pclk`` and ``set_false_path -hold`` to the paths into these three pins, as
+the block's constraints do.
+
+The timing models leave out the crossings inside the block, and their header states the
+two bounds. Where the chip times the block through its models, the bounds stand as
+signed off with the block. Where the chip times the block flat, from its netlist and
+parasitics, it must carry the block's two 909 ps bounds and its two hold false paths
+between ``clk`` and ``pclk``. A clock group that declares ``clk`` and ``pclk``
+asynchronous must not replace them, because it leaves the skew between the bits of each
+crossing untimed.
 
 Resets
 ------
@@ -70,35 +471,113 @@ default configuration has arrived. No port takes part in a transfer while the lo
 behind it is in reset. The coefficient store is kept across either reset and is not
 cleared at power-up, so setup must write every entry that a request will read.
 
+The reset pins have no port budget. The block's constraints bound the path from each
+pin to its synchronizer with ``set_max_delay 500 -ignore_clock_latency`` and take both
+pins out of hold checks. Within that bound sign-off times recovery at the synchronizers'
+clear pins and setup at ``u_core_reset.reset_stage`` and ``u_apb_reset.reset_stage``.
+The tightest of these paths in release-1.0, from ``rst_n``, had 334.1 ps of slack at SS.
+In the timing models ``rst_n`` has a setup arc against ``clk`` and ``presetn`` one
+against ``pclk``, with no hold arc, and the header gives neither pin a budget. The chip
+must bound the path from its reset source to each pin. In flat timing it must keep the
+block's 500 ps bound and the hold false paths on both pins.
+
 Test mode and scan
 ------------------
 
 In functional use ``test_mode`` and ``scan_en`` are tied to 0. Scan is full, in eight
-chains balanced within one flop of each other, from ``scan_in[7:0]`` to
-``scan_out[7:0]``. In shift mode ``scan_clk`` runs at 100 MHz on both ``clk`` and
-``pclk``, with ``test_mode`` and ``scan_en`` at 1. The chain lengths come from the
-stitched netlist and are still to come.
+chains balanced within one flop of each other, with 11,351 flops in all. In shift mode
+``scan_clk`` runs at 100 MHz on both ``clk`` and ``pclk``, with ``test_mode`` and
+``scan_en`` at 1. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table:: Scan chains (release-1.0)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Length
+     - Clocks
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,418
+     - ``clk``
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,419
+     - ``clk``
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 1,419
+     - ``clk``
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 1,419
+     - ``pclk``, then ``clk``
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 1,419
+     - ``clk``
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 1,419
+     - ``clk``
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 1,419
+     - ``pclk``, then ``clk``
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,419
+     - ``pclk``, then ``clk``
+
+The length is the number of shift cycles from ``scan_in`` to ``scan_out``. Chains 3, 6
+and 7 start with ``pclk`` flops and have a lockup latch where they pass to the ``clk``
+flops. The scan shift simulation of release-1.0 passed all eight chains with ``pclk`` at 0
+and at ±2.5 ns from ``clk``.
 
 ``test_mode`` bypasses the reset synchronizers, enables every clock gate through its
 test enable and holds every SRAM's chip enable low. The reset pins then act directly
-on the logic. The macros are not covered by scan, and the block contains no memory
+on the logic. The four synchronizer flops stay out of the chains because they clear
+asynchronously. The macros are not covered by scan, and the block contains no memory
 test of its own. The block is timed in functional mode and in scan shift only.
 Capture at the functional clock is not a constrained mode.
 
-Power
------
+GDS and the SRAM macros
+-----------------------
 
-The block's ``VDD`` and ``VSS`` pins are on M9. Inside, the grid runs from M9 down
-through M8, M7, M6 and M5 to the M1 and M2 rails and to the macros' M4 supply stripes.
-The static drop on each rail must be within 2%, measured from the block's M9 pins with
-the feed points placed where the chip's M9 grid would meet the block. The run records
-state those points. The chip grid's own drop to the block's pins is not included and
-comes on top of the block's 2%, which the chip's budget must allow for.
+The kit ships no layout for its SRAMs. In ``tcr.gds`` the cells ``fakeram_256x64`` and
+``fakeram7_256x32`` are therefore empty, while their 16 instances are placed as in the
+routed database. The chip's GDS merge must put a layout into each of the two cells
+under the same name, without moving or renaming the instances. Each layout must meet
+the following:
 
-The macros are assumed to draw 20 mW at full rate (1.5 mW for each of eight
-``fakeram_256x64`` and 1.0 mW for each of eight ``fakeram7_256x32``), about 29 mA at
-0.7 V. The power of the cells comes from the sustained workload on the routed netlist
-and is still to come.
+- its origin is the lower-left corner of the LEF outline, 16.720 x 42.000 um for
+  ``fakeram_256x64`` and 8.360 x 42.000 um for ``fakeram7_256x32``
+- its pins and M4 supply stripes lie where the macro's LEF puts them, because the
+  block's signal wires and the vias from its M5 supply straps end on them
+- it draws nothing above M4, because the block routes M5 to M7 over the macros
+
+Sign-off took both macros as black boxes with their LEF pins for DRC and LVS. The
+checks at the macro boundary must therefore be run on the chip's merged GDS.
+
+Known limits
+------------
+
+The reciprocal approaches 1/x from below and truncates, with a relative error below
+2^-17 (interface specification, section Reciprocal). ``rcp(1.0)`` is 0x3F7FFFC0, which
+is 1 - 2^-18, so a projective quad with q = 1 does not return s and t unchanged. The
+projected coordinate ``mul(s, rcp(q))`` is truncated once more, which adds a relative
+error below 2^-23. Over all 2^23 fractions the steps of the specification give a largest
+error of 4.61 x 10^-6 (2^-17.7) for ``rcp``. The sum of the two errors therefore stays
+below 2^-17, and both pull the coordinate toward zero. A coordinate of at most 1 on a
+texture of 16,384 (2^14) texels is off by less than 2^14 x 2^-17 = 1/8 texel. With q = 1
+the offset is about 2^14 x 2^-18 = 1/16 texel. The error grows in proportion to the
+coordinate and to the texture size.
+
+In the request format (interface specification, section Quad request), the four lowest
+bits of ``lod_bias`` (``req_data[53:50]``) never change a result. Every other term of
+the LOD sum is a multiple of 16 in units of 2^-8, and ``lod`` steps by 32 of those
+units, so bits below 16 cannot reach it.
+The netlist leaves these four inputs unread.
 
 Hand-off views
 --------------
@@ -107,9 +586,13 @@ The views are written from the final routed database, after the ECO and fill, by
 ``make views``. It writes every file below into ``build/views`` and then reads them back
 in one session: the pins of the abstract, both timing models and the pin order are
 compared with the ports of the netlist, each SPEF is read on the linked netlist, both SDC
-files are read on it, and the GDS outline is compared with the abstract. A missing or
-extra pin, a loaded net without parasitics or a constraint that matches nothing stops the
-target. Each file can also be made alone by naming it as the target.
+files are read on it, and the GDS outline is compared with the abstract. The same
+target checks that the abstract's supply pins lie on M9 with no obstruction over them,
+that M8 and M9 stay open to the chip's grid and that every signal pin lies on M4 or M5
+at the edge of its interface. It then times the SS model against the budgets in its
+header. A missing or extra pin, a loaded net without parasitics, a constraint that
+matches nothing or a negative margin stops the target. Each file can also be made alone
+by naming it as the target.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +605,8 @@ target. Each file can also be made alone by naming it as the target.
      - the merged layout of ``make gds``, in which the SRAMs are empty cells
    * - LEF
      - ``tcr.lef``
-     - abstract with every signal pin, ``VDD`` and ``VSS`` on M9, and obstructions over
-       the whole die on every layer from M1 to M9
+     - abstract with every signal pin, obstructions on M1 to M7 over the block and on
+       M8 over the block's straps, and ``VDD`` and ``VSS`` pins on M9
    * - Liberty
      - ``tcr_ss.lib``, ``tcr_ff.lib``
      - timing model of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
@@ -147,17 +630,89 @@ target. Each file can also be made alone by naming it as the target.
 Each timing model is written in a session that holds only its own corner, from a copy
 of the functional constraints without the ``set_driving_cell`` lines, so that no port
 driver of the block's own constraints enters the arcs. The model leaves out the
-bounded crossings between ``clk`` and ``pclk``, so it is tighter there than the block.
-The platform's extraction rules hold a single model, so both SPEF files come from the
-same extraction. The SDC files give times in ps and loads in fF. Their port delays count
+bounded crossings inside the block (section Clock crossings). The platform's
+extraction rules hold a single model, so both SPEF files come from the same
+extraction. The SDC files give times in ps and loads in fF. Their port delays count
 from a register clock pin at the block's mean clock arrival, which is how the port
 budgets are defined.
 
-The abstract blocks every layer over the whole die, M9 included, where it also covers
-the supply pins. A chip grid that lands on those pins sees the obstruction over them.
+The abstract obstructs M1 to M7 over the whole die. On M8 it obstructs only the
+block's own straps, so the chip's M8 grid can cross the block between them, and the
+``VDD`` and ``VSS`` straps on M9 are pin shapes with no obstruction over them, for the
+chip's M9 grid to land on. Each timing model begins with a header of comments that
+gives the budget of every port group, the bounds between ``clk`` and ``pclk``, and the
+mean insertion delay of each clock at the model's corner. The arcs count from the
+clock port, so against the model an input's external delay is its budget plus that
+delay, and an output's is its budget less that delay. Because the models carry no
+driver on the clock ports, the header's delays are lower than sign-off's mean arrival
+(230.2 ps against 243.5 ps for ``clk`` at SS in release-1.0).
+
+The six small views (``tcr.lef``, ``tcr_ss.lib``, ``tcr_ff.lib``, ``tcr_func.sdc``,
+``tcr_shift.sdc`` and ``tcr_pin_order.txt``) are also committed in ``views/``. After a
+new layout, ``make views-commit`` copies them there from ``build/views`` once ``make
+views`` has passed. Sign-off's rebuilt check compares each committed file with the one
+that its clean rebuild writes, the timing models entry by entry. In release-1.0 all six
+matched.
+
+In release-1.0 the read back found 596 pins in the abstract, both models and the pin
+order, and 596 ports in the netlist. Every loaded net was annotated in both SPEF files,
+and the GDS top cell measured 227.664 x 143.100 um. The SS model met every budget, as
+the table shows. Because the model is timed alone, with ideal input transitions and the
+header's insertion delays, its margins differ from the port slacks of section Port
+timing by up to 41 ps.
+
+.. list-table:: Margins of the SS model against the port budgets, in ps (release-1.0, ``make views``)
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Budget
+     - Worst input
+     - Worst output
+     - Budgeted inputs without an arc
+   * - West
+     - ``clk``
+     - 320
+     - +145.1 (``req_data[20]``)
+     - +257.2
+     - 4
+   * - North
+     - ``clk``
+     - 455
+     - +103.9 (``coef_valid``)
+     - +177.8
+     - 21
+   * - East
+     - ``clk``
+     - 365
+     - +225.8 (``res_ready``)
+     - +262.8
+     - 0
+   * - South, scan
+     - ``clk``
+     - 320
+     - +294.1
+     - +246.1 (``scan_out[4]``)
+     - 0
+   * - South, APB
+     - ``pclk``
+     - 5,000
+     - +3,991.4 (``apb_paddr[9]``)
+     - +4,388.2
+     - 29
+
+An input without an arc reaches no register, because the netlist leaves it unread (the
+four low bits of ``lod_bias`` on the west edge, for example). ``scan_in[3]``,
+``scan_in[6]`` and ``scan_in[7]`` have their arcs against ``pclk``, and the check times
+them against the 909 ps bound from ``clk``, where the worst of them has +294.1 ps. The
+ports ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en`` and ``test_mode`` have no
+budget, and of these only the two resets have arcs (section Resets).
 
 Status
 ------
 
-The block is routed and its views are written, but it is not signed off. The README
-gives the measured figures against the targets and the open items.
+A clean rebuild of the release commit 6fe75b7 gave SIGNOFF PASS in both modes at SS,
+TT and FF (run release-1.0). All 29 applicable sign-off checks passed, the rebuilt
+check among them (the record check reads N/A in a run that writes the record), and
+the 32 project checks passed. The README gives the measured figures against the
+targets.

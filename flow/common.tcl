@@ -52,16 +52,17 @@ proc report_file {name} {
     return $::env(RESULTS)/reports/$name
 }
 
-# Both modes in one session: func takes the scenes of define_corners, shift gets its own.
-# Read again after the tree, so that the port budgets follow it.
-proc read_modes {} {
+# Both modes in one session: func takes the scenes of define_corners, shift gets its own
+# for each corner loaded. Read again after the tree, so that the port budgets follow it.
+proc read_modes {{corners {slow fast}}} {
     set_mode func
     read_constraints $::env(SDC_FUNC)
     set first [expr {"shift" ni [get_modes]}]
     set_mode shift
     if {$first} {
-        define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
-        define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+        foreach corner $corners {
+            define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIBS)
+        }
     }
     read_constraints $::env(SDC_SHIFT)
     set_mode func
@@ -69,7 +70,7 @@ proc read_modes {} {
 
 # Every name in the SDC must match something, so the object queries are wrapped while
 # the file is read and a pattern that matches nothing stops the stage. Queries made
-# inside procs, such as the port budget helper, are left alone.
+# inside procs, such as the port budget procedure, are left alone.
 namespace eval ::constraints {
     variable queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     variable unmatched {}
