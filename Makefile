@@ -167,6 +167,11 @@ $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
 test:
 	tests/run_ci.sh
 
+# proof that mutant 20 of the cube front changes no port of the datapath
+.PHONY: prove-mutant20
+prove-mutant20:
+	tests/formal/mutant20.sh
+
 # project checks
 # Each check judges what is built and never rebuilds the layout. Every item prints one
 # line with PASS or FAIL and its figure.

@@ -50,6 +50,7 @@ run model_check make model-check
 run latency make sim-latency
 run synchronizer_jitter make sim-jitter
 run signoff_function signoff_function
+run mutant20_proof make prove-mutant20
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def
 run floorplan_targets make check-floorplan CHECK_DEF=build/flow/scan_stitch.def
 run equivalence make equiv EQUIV_NETLIST=build/flow/scan_stitch.v EQUIV_SCAN=1
