@@ -169,8 +169,9 @@ Surviving mutants
 
 Sign-off's mutant check leaves two survivors in its default draw, and a second draw
 with another seed left a clock-crossing case. Each is to be caught by a test or, where
-no port can differ, proved equal to the RTL at the ports from reset by the
-equivalence checker. The design and the draw stay as they are.
+no port can differ, proved equal to the RTL at the ports from reset. The design and
+the draw stay as they are. Where the equivalence checker gives no answer, the proof
+is a model check of a miter of the two designs.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +184,18 @@ equivalence checker. The design and the draw stay as they are.
    * - 20 (default draw)
      - ``valid`` stuck at 1 in ``valid && cube`` (``tcr_cube_front``, the logic of
        ``flag``)
-     - Proof of the mutated RTL against the RTL from reset, for the whole block and
-       for ``tcr_datapath`` with its inputs free (``make equiv-mutant MUTANT=20``).
-       Neither found a difference or a relation, also with 7,200 s for the block,
-       with the arithmetic as black boxes and with chosen values for registers that
-       no reset sets (4,556 s of search at most). Every reader of the flag qualifies
-       it with the valid bit of its own stage.
-     - open, undecided and so not proved
+     - The equivalence checker found neither a difference nor a relation, for the
+       whole block (7,200 s) and for ``tcr_datapath`` with its inputs free, also with
+       the arithmetic as black boxes (``make equiv-mutant MUTANT=20``). The flag is
+       carried beside each beat, so it differs only in stages that hold none.
+       ``make prove-mutant20`` proves a miter of ``tcr_datapath`` and its mutant by
+       k-induction (``test_mode`` low, inputs free, equal power-up, two edges of
+       reset). In every cycle after reset the ports and all registers but the 18 flag
+       bits are equal, a flag differs only where its stage's valid bit is low, and a
+       second pass has a held beat. The mutant copy takes the original's arithmetic
+       results and asserts that its inputs and clocks to each unit are the same.
+       With ``valid || cube`` in place of the mutant, the proof fails.
+     - proved, no port can differ (3 min)
    * - 27 (default draw)
      - ``rst`` stuck at 0 in ``!rst`` (``tcr_datapath``, the logic of ``op_take``)
      - Proof from reset of the changed line with each reader of ``op_take``, with
