@@ -5,6 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/tcr_func.sdc
 SDC_SHIFT := constraints/tcr_shift.sdc
+CROSSING_FILES := $(addprefix tests/crossings/,tcr_core_crossing_check.sv tcr_apb_crossing_check.sv tcr_crossing_bind.sv)
 
 # content stamps: a target that lists $(call stamp,NAME,FILES) is redone only when
 # the names or contents of FILES change, whatever their dates
