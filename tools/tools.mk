@@ -42,9 +42,13 @@ sim: $(BENCH_TESTS:%=$(SIM_DIR)/bench_%.log)
 sim-%: $(SIM_DIR)/bench_%.log
 	tail -3 $<
 
-$(SIM_DIR)/bench_%.log: $(RTL_FILES) $(BENCH_FILES) design.json
+# every run carries the crossing checker, whose closing lines show that it was bound
+crossing_ran = grep -q '^crossings core:' $(1) && grep -q '^crossings apb:' $(1)
+
+$(SIM_DIR)/bench_%.log: $(RTL_FILES) $(CROSSING_FILES) $(BENCH_FILES) design.json
 	mkdir -p $(SIM_DIR)
-	$(call run_poppy,--top $(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) $(call bench_plusargs,$*))
+	$(call run_poppy,--top $(BENCH_TOP) $(RTL_FILES) $(CROSSING_FILES) $(BENCH_FILES) $(call bench_plusargs,$*))
+	$(call crossing_ran,$@) || { echo "$@: no lines from the crossing checker"; rm -f $@; exit 1; }
 
 LATENCY_FILES := $(filter-out tb/$(BENCH_TOP).sv,$(BENCH_FILES)) tb/tcr_latency_tb.sv
 
@@ -56,21 +60,25 @@ $(SIM_DIR)/latency.log: $(RTL_FILES) $(LATENCY_FILES)
 	tail -5 $@
 
 # every testbench run again with a random extra edge in each synchronizer
-# A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL.
-JITTER_SEEDS := 1 2 3
+# A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL, and choose
+# the tests, the seeds and further plusargs.
+JITTER_SEEDS ?= 1 2 3
+JITTER_TESTS ?= $(BENCH_TESTS)
+JITTER_PLUSARGS ?=
 JITTER_RTL ?= $(RTL_FILES)
 JITTER_DIR ?= $(SIM_DIR)/jitter
 
 .PHONY: sim-jitter
-sim-jitter: $(JITTER_RTL) $(BENCH_FILES)
+sim-jitter: $(JITTER_RTL) $(CROSSING_FILES) $(BENCH_FILES)
 	@mkdir -p $(JITTER_DIR)
 	@status=0; \
-	for test in $(BENCH_TESTS); do \
+	for test in $(JITTER_TESTS); do \
 	  for seed in $(JITTER_SEEDS); do \
 	    log=$(JITTER_DIR)/$$test.$$seed.log; \
 	    if poppy sim --threads 1 --seed $$seed --timescale $(BENCH_TIMESCALE) --cache $(JITTER_DIR)/cache \
-	         -DTCR_SYNC_JITTER --top $(BENCH_TOP) $(JITTER_RTL) $(BENCH_FILES) +test=$$test +seed=$$seed \
-	         > $$log 2>&1 && grep -q '^BENCH PASS$$' $$log; then \
+	         -DTCR_SYNC_JITTER --top $(BENCH_TOP) $(JITTER_RTL) $(CROSSING_FILES) $(BENCH_FILES) \
+	         +test=$$test +seed=$$seed $(JITTER_PLUSARGS) > $$log 2>&1 \
+	       && grep -q '^BENCH PASS$$' $$log && $(call crossing_ran,$$log); then \
 	      echo "jitter $$test seed $$seed: PASS"; \
 	    else \
 	      echo "jitter $$test seed $$seed: FAIL, see $$log"; status=1; \
