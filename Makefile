@@ -168,6 +168,15 @@ $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
 test:
 	tests/run_ci.sh
 
+# The crossing checker runs against changed copies of the RTL in build/crossings, and
+# each copy passes only when the assertions named for it fail.
+CROSSING_MUTANTS ?=
+
+.PHONY: sim-crossing-mutants
+sim-crossing-mutants:
+	python3 tests/crossings/run_mutants.py --table tests/cases/crossing_mutants.tsv --rtl "$(RTL_FILES)" \
+	  --out $(BUILD)/crossings $(CROSSING_MUTANTS)
+
 # project checks
 # Each check judges what is built and never rebuilds the layout. Every item prints one
 # line with PASS or FAIL and its figure.

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import csv
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+MESSAGE = re.compile(r"crossing (\w+): ")
+
+
+def load(table):
+    mutants = {}
+    with open(table, newline="") as handle:
+        for row in csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE):
+            mutant = mutants.setdefault(row["mutant"], {"edits": [], "caught_by": [], "options": []})
+            if row["file"] != "-":
+                mutant["edits"].append((row["file"], row["original"], row["changed"]))
+            if row["caught by"]:
+                mutant["caught_by"] = row["caught by"].split()
+            if row["options"]:
+                mutant["options"] = row["options"].split(";")
+    return mutants
+
+
+def run(name, mutant, rtl_files, out):
+    folder = out / name
+    shutil.rmtree(folder, ignore_errors=True)
+    copy = folder / "rtl"
+    copy.mkdir(parents=True)
+    for path in rtl_files:
+        shutil.copy(path, copy)
+
+    # each edit must match exactly one place, so that a changed RTL file is noticed
+    for file, original, changed in mutant["edits"]:
+        target = copy / file
+        text = target.read_text()
+        if text.count(original) != 1:
+            return False, f"{file} does not hold exactly one '{original.strip()}'"
+        target.write_text(text.replace(original, changed))
+
+    runs = folder / "runs"
+    copied = " ".join(str(copy / pathlib.Path(path).name) for path in rtl_files)
+    command = ["make", "--no-print-directory", "sim-jitter", f"JITTER_RTL={copied}", f"JITTER_DIR={runs}"]
+    result = subprocess.run(command + mutant["options"], capture_output=True, text=True)
+    (folder / "sim-jitter.out").write_text(result.stdout + result.stderr)
+
+    logs = sorted(runs.glob("*.log"))
+    if not logs:
+        return False, f"no runs, see {folder / 'sim-jitter.out'}"
+    runs_by_label = collections.Counter()
+    caught = []
+    for log in logs:
+        labels = set(MESSAGE.findall(log.read_text()))
+        if labels:
+            caught.append(log.stem)
+            runs_by_label.update(labels)
+
+    # The control copy is unchanged but runs with other options. The testbench may fail
+    # there, the checker must not.
+    if mutant["caught_by"] == ["none"]:
+        if caught:
+            return False, f"crossing messages in {len(caught)} of {len(logs)} runs ({', '.join(caught)})"
+        return True, f"no crossing message in {len(logs)} runs"
+
+    missing = [label for label in mutant["caught_by"] if label not in runs_by_label]
+    labels = ", ".join(f"{label} in {count}" for label, count in sorted(runs_by_label.items()))
+    if result.returncode == 0 or missing:
+        return False, f"not caught by {' '.join(missing) or 'a failing run'}; {labels or 'no crossing message'}"
+    where = "every run" if len(caught) == len(logs) else " ".join(caught)
+    return True, f"caught in {len(caught)} of {len(logs)} runs ({where}); runs by assertion: {labels}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    mutants = load(args.table)
+    names = args.names or list(mutants)
+    unknown = [name for name in names if name not in mutants]
+    if unknown:
+        sys.exit(f"unknown mutants: {' '.join(unknown)}")
+
+    passed = 0
+    failed = 0
+    for name in names:
+        ok, detail = run(name, mutants[name], args.rtl.split(), pathlib.Path(args.out))
+        print(f"crossing mutant {name}: {'PASS' if ok else 'FAIL'}, {detail}", flush=True)
+        passed += ok
+        failed += not ok
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
