@@ -45,6 +45,15 @@ module tcr_core_crossing_check (
     else $error("crossing config_steady: x_cfg_* changed in the core period before an edge with cfg_req_seen high, now seamless %b lod_offset %h clear %b",
                 x_cfg_seamless, x_cfg_lod_offset, x_cfg_clear);
 
+  // one take per request
+  // A core reset clears the acknowledge, so a request that is still seen after the reset
+  // is taken again.
+  config_taken_once: assert property (cfg_take |=> !cfg_take until (!cfg_req_seen || rst))
+    else $error("crossing config_taken_once: x_cfg_* taken again for a request already acknowledged");
+
+  snapshot_taken_once: assert property (snap_take |=> !snap_take until (!snap_req_seen || rst))
+    else $error("crossing snapshot_taken_once: x_snap_* taken again for a request already acknowledged");
+
   // handshake levels
   cfg_ack_held: assert property (x_cfg_ack && cfg_req_seen && !rst |=> x_cfg_ack)
     else $error("crossing cfg_ack_held: x_cfg_ack fell while the request was still seen");
