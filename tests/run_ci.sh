@@ -49,6 +49,8 @@ signoff_early() {
 run model_check make model-check
 run latency make sim-latency
 run synchronizer_jitter make sim-jitter
+run crossing_checker make sim
+run crossing_mutant_103 make sim-crossing-mutants CROSSING_MUTANTS=snap_take_103
 run signoff_function signoff_function
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def
 run floorplan_targets make check-floorplan CHECK_DEF=build/flow/scan_stitch.def
