@@ -201,10 +201,22 @@ equivalence checker. The design and the draw stay as they are.
      - proved, no port can differ
    * - 103 (second draw)
      - ``~x_snap_ack`` stuck at 1 (``tcr_core_regs``, the logic of ``snap_take``)
-     - Every testbench run with ``TCR_SYNC_JITTER`` defined, so that each
-       synchronizer takes two or three destination edges at random (``make
-       sim-jitter``, seeds 1 to 3, in CI). The 33 runs pass on the RTL and all fail on
-       a copy whose snapshot acknowledge is tied low. On a copy with the mutant all
-       110 runs of seeds 1 to 10 pass, with the option and without it.
-     - open and not caught, since the word that the APB side loads is still one that
-       the core held during the access, which the specification allows
+     - On a copy with the mutant all 110 testbench runs of seeds 1 to 10 pass, with
+       ``TCR_SYNC_JITTER`` defined (each synchronizer takes two or three destination
+       edges at random) and without it, because the word that the APB side loads is
+       still one that the core held during the access. A protocol check of the
+       crossings is therefore bound to ``tcr_core_regs`` and ``tcr_apb_regs`` in the
+       project's own simulations (``make sim`` and ``make sim-jitter``, both in CI).
+       It is a white-box check that reads the synchronized requests and the takes
+       inside the registers, so it is not part of sign-off's testbench, and
+       sign-off's own mutant count does not change. It asserts that every
+       ``x_snap_*`` register holds at each edge after one with ``x_snap_ack`` high,
+       that the core takes one copy per request, and the same for the configuration
+       word. On the mutant (``make sim-crossing-mutants``, in CI) all 33 runs of
+       seeds 1 to 3 with the option fail with ``snapshot_taken_once``, and those of
+       +test=apb and +test=random also with ``snapshot_held``. The RTL passes every
+       run. A load while ``x_core_down`` is high is not judged, because after a
+       short core reset the RTL takes the copy again without waiting for the reset
+       report.
+     - caught by the crossing check in every run, and still a survivor of sign-off's
+       mutant check
