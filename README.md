@@ -72,11 +72,11 @@ Nothing stands in `signoff/pending`. These are known and not changed in this rel
   bank under the coefficient pins; both routers end without a violation
   (runs/route-2.rst, doc/images/tcr_congestion.png).
 - Mutants 20 and 27 of the default draw survive. Mutant 27 is proved, unit by unit,
-  to change no port, and the equivalence checker leaves mutant 20 undecided. The RTL
-  simulation has an option that gives every synchronizer a random extra destination
-  edge (`make sim-jitter`, in CI), but survivor 103 of the second draw, the snapshot
-  take that ignores its acknowledge, is not caught by it, because the word that the
-  APB side loads is still one that the core held during the access
+  to change no port, and the equivalence checker leaves mutant 20 undecided. Survivor
+  103 of the second draw, the snapshot take that ignores its acknowledge, passes the
+  testbench but is caught by the crossing checker that the project's own simulations
+  bind to the register blocks (`make sim-crossing-mutants`, in CI). The checker is not
+  part of sign-off's testbench, so sign-off still counts 103 as a survivor
   (doc/design_review.rst).
 - Sign-off ran its DRC deck on 69 of the die's 345 windows, and 808 of the 35,342
   compare points of its RTL-to-netlist check rest on random simulation.
@@ -125,7 +125,9 @@ command is
     make test
 
 which runs the model self-check, the latency test, every testbench run again with a
-random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3), the
+random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3) and without
+it (`make sim`), both with the crossing checker of `tests/crossings` bound, mutant 103
+against that checker, the
 testbench runs with coverage and mutants through `signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement and scan stitching, the floorplan and scan target
 check, equivalence of the placed netlist with the RTL, and `signoff run --early` on
@@ -139,6 +141,7 @@ these need and calls it.
 | `make views-commit` | copies the small views into `views/` after a new layout |
 | `make checks` | scan shift, four-state reset, latency, clock, Vt and utilization checks |
 | `make equiv-final` | equivalence of the routed netlist |
+| `make sim-crossing-mutants` | the crossing checker on changed copies of the RTL (`tests/cases/crossing_mutants.tsv`), each of which must fail the assertions named for it |
 | `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks` |
 | `make picture`, `make picture-routed`, `make picture-congestion` | layout pictures and the congestion map at global route |
 
