@@ -5,6 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/tcr_func.sdc
 SDC_SHIFT := constraints/tcr_shift.sdc
+CROSSING_FILES := $(addprefix tests/crossings/,tcr_core_crossing_check.sv tcr_apb_crossing_check.sv tcr_crossing_bind.sv)
 
 # content stamps: a target that lists $(call stamp,NAME,FILES) is redone only when
 # the names or contents of FILES change, whatever their dates
@@ -171,6 +172,15 @@ test:
 .PHONY: prove-mutant20
 prove-mutant20:
 	tests/formal/mutant20.sh
+
+# The crossing checker runs against changed copies of the RTL in build/crossings, and
+# each copy passes only when the assertions named for it fail.
+CROSSING_MUTANTS ?=
+
+.PHONY: sim-crossing-mutants
+sim-crossing-mutants:
+	python3 tests/crossings/run_mutants.py --table tests/cases/crossing_mutants.tsv --rtl "$(RTL_FILES)" \
+	  --out $(BUILD)/crossings $(CROSSING_MUTANTS)
 
 # project checks
 # Each check judges what is built and never rebuilds the layout. Every item prints one

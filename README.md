@@ -71,13 +71,20 @@ Nothing stands in `signoff/pending`. These are known and not changed in this rel
 - The global route is fullest (99 to 100% of the horizontal capacity) over the north
   bank under the coefficient pins; both routers end without a violation
   (runs/route-2.rst, doc/images/tcr_congestion.png).
-- Mutants 20 and 27 of the default draw survive. Mutant 27 is proved, unit by unit,
-  to change no port, and the equivalence checker leaves mutant 20 undecided. The RTL
-  simulation has an option that gives every synchronizer a random extra destination
-  edge (`make sim-jitter`, in CI), but survivor 103 of the second draw, the snapshot
-  take that ignores its acknowledge, is not caught by it, because the word that the
-  APB side loads is still one that the core held during the access
-  (doc/design_review.rst).
+- Mutants 20 and 27 of the default draw survive sign-off's mutant check, and both are
+  proved to change no port: 27 unit by unit with the equivalence checker, 20 by a
+  model check of a miter of the datapath and its mutant (`make prove-mutant20`, in
+  CI), where the equivalence checker gave no answer. Survivor 103 of the second draw,
+  the snapshot take that ignores its acknowledge, passes the testbench but is caught
+  by the crossing checker that the project's own simulations bind to the register
+  blocks (`make sim-crossing-mutants`, in CI). The checker is not part of sign-off's
+  testbench, so sign-off still counts 103 as a survivor (doc/design_review.rst).
+- A snapshot read that overlaps a core reset shorter than about two `pclk` periods can
+  load a copy that the core took again after the reset, as little as 0.8 ns before
+  the APB side loads it, because the take does not wait for the reset report
+  (`x_core_down`). A stimulus outside the testbench showed it; no testbench run
+  resets the core during a snapshot read, and the crossing checker does not judge loads
+  while the reset report is up. The frozen RTL is not changed for it.
 - Sign-off ran its DRC deck on 69 of the die's 345 windows, and 808 of the 35,342
   compare points of its RTL-to-netlist check rest on random simulation.
 
@@ -119,13 +126,16 @@ Run records are in `runs/`.
 
 The tools needed are the sign-off command `signoff`, the four tools named in
 `tools/README.rst`, OpenROAD (pictures), KLayout's Python module (GDS merge),
-Verilator, Python 3, GNU make and the ASAP7 platform under `$FLOW_HOME`. The test
+Verilator, Yosys, SymbiYosys and Yices (the proof of mutant 20), Python 3, GNU make
+and the ASAP7 platform under `$FLOW_HOME`. The test
 command is
 
     make test
 
 which runs the model self-check, the latency test, every testbench run again with a
-random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3), the
+random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3) and without
+it (`make sim`), both with the crossing checker of `tests/crossings` bound, mutant 103
+against that checker, the proof of mutant 20 (`make prove-mutant20`), the
 testbench runs with coverage and mutants through `signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement and scan stitching, the floorplan and scan target
 check, equivalence of the placed netlist with the RTL, and `signoff run --early` on
@@ -139,6 +149,8 @@ these need and calls it.
 | `make views-commit` | copies the small views into `views/` after a new layout |
 | `make checks` | scan shift, four-state reset, latency, clock, Vt and utilization checks |
 | `make equiv-final` | equivalence of the routed netlist |
+| `make prove-mutant20` | model check that mutant 20 of the cube front changes no port of the datapath |
+| `make sim-crossing-mutants` | the crossing checker on changed copies of the RTL (`tests/cases/crossing_mutants.tsv`), each of which must fail the assertions named for it |
 | `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks` |
 | `make picture`, `make picture-routed`, `make picture-congestion` | layout pictures and the congestion map at global route |
 
