@@ -106,3 +106,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0
      - 0
      - 8,984
+   * - `signoff-5 <signoff-5.rst>`_
+     - 1624e53
+     - full sign-off, PASS
+     - +34.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,984

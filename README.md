@@ -26,6 +26,11 @@ commit fd3979b with the outline below (runs/freeze.rst); the synchronizer wrappe
 since gained a simulation-only option that synthesis never reads. Every figure in the
 table comes from run release-1.0 unless the row names another.
 
+Commit 1624e53, which adds the proof of mutant 20 and the crossing checker to the
+project's tests and changes nothing that sign-off reads, was rebuilt clean and signed
+off again in run signoff-5: SIGNOFF PASS with the same figures, SPEF and netlists
+(runs/signoff-5.rst).
+
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
 | Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +34.8 ps (func, SS) | release-1.0 |
