@@ -621,6 +621,25 @@ module tcr_tb;
     config_either = 1'b0;
   endtask
 
+  // A snapshot read that a core reset overlaps returns the in-reset outcome or a value
+  // that the core held before the reset. Reads run with the core idle, so that value is
+  // the bench's own count.
+  function automatic bit in_reset_outcome(input logic [11:0] address, input logic [31:0] value, input bit error);
+    if (address == ADDR_STATUS) return value == 32'h4 && !error;
+    return value == 32'h0 && error;
+  endfunction
+
+  function automatic void held_range(input logic [11:0] address, output logic [31:0] low, output logic [31:0] high);
+    case (address)
+      ADDR_STATUS: low = 32'h3;
+      ADDR_ERR: low = {30'h0, seen_nonfinite, seen_reserved};
+      ADDR_QUADS: low = sent_results;
+      ADDR_REPLAYS: low = sent_replays;
+      default: low = stall_cycles;
+    endcase
+    high = address == ADDR_REPLAYS ? sent_replays_most : low;
+  endfunction
+
   task automatic read_counters(input string what);
     logic [31:0] error_bits;
     logic [31:0] replays;
@@ -1459,6 +1478,123 @@ module tcr_tb;
     read_counters("end of the APB run");
   endtask
 
+  // Snapshot reads that a core reset overlaps. Each read starts with non-zero counters
+  // and ERR, so that a copy taken after the reset, which reads 0, is told apart from
+  // the copy that the core held before it. No traffic runs during the read, so the core
+  // holds one value from the start of the access to the reset.
+
+  int snapshot_in_reset = 0;
+  int snapshot_held_over_reset = 0;
+  int snapshot_before_reset = 0;
+  bit [9:0] snapshot_phases = '0;
+
+  task automatic snapshot_traffic();
+    ready_mode = READY_PATTERN;
+    ready_pattern = 8'b01;
+    ready_period = 2;
+    ready_step = 0;
+    request_gap = 0;
+    queue_requests(1, 0, 0, 0, 1, 0, 0, 32);
+    queue_spans(2, 0, 64, 16);
+    queue_requests(3, 1, 1, 1, 0, 0, 0, 32);
+    drain();
+    settle();
+  endtask
+
+  // rst_n falls offset_ns after the setup phase of the read begins and stays low for
+  // length_ns
+  task automatic snapshot_over_reset(input logic [11:0] address, input real offset_ns, input real length_ns);
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit error;
+    bit done;
+    bit in_reset;
+    bit held;
+    realtime begun;
+    realtime fall;
+    realtime finished;
+    int phase;
+
+    held_range(address, low, high);
+    check(address == ADDR_STATUS || low != 0, $sformatf("bench: register %03h is 0 before the read", address));
+
+    @(posedge pclk);
+    fork
+      begin
+        apb_access(1'b0, address, '0, 4'h0, value, error, done);
+        finished = $realtime;
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        begun = $realtime;
+      end
+      begin
+        #(10.0 + offset_ns);
+        rst_n = 1'b0;
+        fall = $realtime;
+        phase = int'(($realtime - last_clk_rise) * 10.0 / period_ns);
+        snapshot_phases[phase > 9 ? 9 : phase] = 1'b1;
+        #(length_ns);
+        rst_n = 1'b1;
+      end
+    join
+
+    in_reset = done && in_reset_outcome(address, value, error);
+    held = done && !error && value >= low && value <= high;
+    if (fall < begun) begin
+      check(in_reset, $sformatf("read of %03h begun %.2f ns after rst_n fell gave %08h error %b", address,
+                                begun - fall, value, error));
+    end else if (fall < finished) begin
+      if (in_reset) snapshot_in_reset++;
+      else if (held) snapshot_held_over_reset++;
+      check(in_reset || held,
+            $sformatf("read of %03h with rst_n low %.2f ns after it began, for %.2f ns, gave %08h error %b, neither the held %0d nor the in-reset outcome",
+                      address, fall - begun, length_ns, value, error, low));
+    end else begin
+      snapshot_before_reset++;
+      check(held, $sformatf("read of %03h done before the core reset gave %08h error %b, held %0d", address, value,
+                            error, low));
+    end
+
+    wait_request_ready();
+    wait_core_running();
+  endtask
+
+  task automatic test_snapshot_reset();
+    logic [11:0] addresses [5] = '{ADDR_QUADS, ADDR_REPLAYS, ADDR_STALLS, ADDR_ERR, ADDR_STATUS};
+    real short_lengths [8] = '{0.2, 0.9, 2.6, 5.3, 8.8, 12.4, 16.1, 19.3};
+    real long_lengths [4] = '{20.5, 27.0, 41.0, 66.0};
+    int round;
+    fill(0, 0, 32);
+    queue_span_set(0, 64, 16);
+    settle();
+
+    // resets shorter than two pclk periods, in steps of 0.37 ns from before the setup
+    // phase to after the completion
+    round = 0;
+    for (int step = 0; step < 220; step++) begin
+      snapshot_traffic();
+      snapshot_over_reset(addresses[round % 5], -6.0 + 0.37 * step, short_lengths[round % 8]);
+      round++;
+    end
+
+    // longer resets, in steps of 1.27 ns
+    for (int step = 0; step < 64; step++) begin
+      snapshot_traffic();
+      snapshot_over_reset(addresses[round % 5], -6.0 + 1.27 * step, long_lengths[round % 4]);
+      round++;
+    end
+
+    $display("note: %0d snapshot reads and core resets: %0d in reset, %0d with the held copy, %0d done before the fall; clk phases %b",
+             round, snapshot_in_reset, snapshot_held_over_reset, snapshot_before_reset, snapshot_phases);
+    check(snapshot_in_reset > 0 && snapshot_held_over_reset > 0 && snapshot_before_reset > 0,
+          "bench: the reads did not reach every outcome");
+    check(snapshot_phases == '1, "bench: the resets did not fall at every tenth of the clk period");
+    snapshot_traffic();
+    read_counters("end of the snapshot reset run");
+  endtask
+
   // special values; each case writes its planes to banks 0 to 3 of one entry
   typedef struct {
     logic [95:0] s;
@@ -1873,7 +2009,7 @@ module tcr_tb;
     start();
     started = 1'b1;
     if (!(test_name inside {"modes", "cube", "backpressure", "stall_random", "ordering", "core_reset", "apb_reset",
-                            "apb", "special", "workload", "random"})) begin
+                            "apb", "snapshot_reset", "special", "workload", "random"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish();
     end
@@ -1940,6 +2076,14 @@ module tcr_tb;
     wait (started);
     if (test_name == "apb") begin
       test_apb();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "snapshot_reset") begin
+      test_snapshot_reset();
       finish();
     end
   end

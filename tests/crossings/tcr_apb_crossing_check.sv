@@ -23,7 +23,10 @@ module tcr_apb_crossing_check (
 
   logic [99:0] snapshot;
   logic [10:0] config_word;
+  logic        acknowledged = 1'b0;
+  logic        reset_reported = 1'b0;
   int          snapshot_loads = 0;
+  int          reported_loads = 0;
   int          config_sends = 0;
 
   assign snapshot = {x_snap_idle, x_snap_wq_empty, x_snap_err, x_snap_quads, x_snap_replays, x_snap_stalls};
@@ -37,13 +40,30 @@ module tcr_apb_crossing_check (
     else $error("crossing config_held: x_cfg_* changed while x_cfg_req or cfg_ack_seen was high, now seamless %b lod_offset %h clear %b",
                 x_cfg_seamless, x_cfg_lod_offset, x_cfg_clear);
 
-  // Loads are checked only while x_core_down is low, because a read that races a short
-  // core reset can load a copy taken again after the reset, as little as 0.8 ns before
-  // the load. The take does not wait for the reset report.
-  snapshot_acknowledged: assert property (snapshot_load && !x_core_down |-> x_snap_ack)
-    else $error("crossing snapshot_acknowledged: snapshot loaded into apb_prdata while x_snap_ack was low");
+  // acknowledged marks a take for the present request with no core reset reported since
+  // the request rose. The core side holds each rise of x_snap_ack to a take.
+  always @(posedge pclk) begin
+    if (x_snap_req !== 1'b1) begin
+      acknowledged <= 1'b0;
+      reset_reported <= 1'b0;
+    end
+  end
 
-  snapshot_steady: assert property (snapshot_load && !x_core_down |-> $stable(snapshot))
+  always @(posedge x_core_down) begin
+    if (x_snap_req === 1'b1) reset_reported <= 1'b1;
+  end
+
+  always @(posedge x_snap_ack) begin
+    acknowledged <= x_snap_req === 1'b1 && !reset_reported && x_core_down !== 1'b1;
+  end
+
+  // A core reset clears x_snap_ack while this side may still see the acknowledge, so
+  // x_snap_ack must be high at the load only while no reset is reported.
+  snapshot_acknowledged: assert property (snapshot_load |-> acknowledged && (x_snap_ack || x_core_down))
+    else $error("crossing snapshot_acknowledged: snapshot loaded into apb_prdata with x_snap_ack %b, x_core_down %b and %s take since the request rose",
+                x_snap_ack, x_core_down, acknowledged ? "a" : "no clean");
+
+  snapshot_steady: assert property (snapshot_load |-> $stable(snapshot))
     else $error("crossing snapshot_steady: x_snap_* changed in the pclk period before the load, now idle %b wq_empty %b err %b quads %0d replays %0d stalls %0d",
                 x_snap_idle, x_snap_wq_empty, x_snap_err, x_snap_quads, x_snap_replays, x_snap_stalls);
 
@@ -69,11 +89,13 @@ module tcr_apb_crossing_check (
   // activity
   always @(posedge pclk) begin
     if (snapshot_load === 1'b1) snapshot_loads++;
+    if (snapshot_load === 1'b1 && x_core_down === 1'b1) reported_loads++;
     if (x_cfg_req === 1'b1 && cfg_ack_seen === 1'b1) config_sends++;
   end
 
   final begin
-    $display("crossings apb: %0d snapshot loads, %0d configuration sends", snapshot_loads, config_sends);
+    $display("crossings apb: %0d snapshot loads, %0d of them with a core reset reported, %0d configuration sends",
+             snapshot_loads, reported_loads, config_sends);
   end
 
 endmodule

@@ -67,6 +67,9 @@ module tcr_core_crossing_check (
   snap_ack_waits: assert property (!x_snap_ack && !snap_req_seen |=> !x_snap_ack)
     else $error("crossing snap_ack_waits: x_snap_ack rose without a request seen");
 
+  snap_ack_taken: assert property (!x_snap_ack && !snap_take |=> !x_snap_ack)
+    else $error("crossing snap_ack_taken: x_snap_ack rose without a take");
+
   core_down_held: assert property (x_core_down && !down_ack_seen |=> x_core_down)
     else $error("crossing core_down_held: x_core_down fell before its acknowledge was seen");
 
