@@ -549,7 +549,15 @@ counters wrap at 2^32.
    * - a write to ``CTRL`` while the core is in reset
      - no error; the value is kept and the core takes it after its reset
 
-An access that is in progress when the core reset asserts completes as if it had
-started in reset. The APB side learns of a core reset by a handshake, so it treats the
-core as in reset from shortly after the reset asserts until a few ``pclk`` cycles after
-it ends, and ``CORE_RESET`` reads 1 for that time.
+The APB side learns of a core reset by a handshake, so it treats the core as in reset
+from shortly after the reset asserts until a few ``pclk`` cycles after it ends, and
+``CORE_RESET`` reads 1 for that time. A write that is in progress when ``rst_n`` falls
+completes as if it had started in reset. A read of ``STATUS``, ``ERR`` or a counter
+that overlaps the time from the fall of ``rst_n`` until ``CORE_RESET`` returns to 0
+completes in one of two ways, however short the reset:
+
+- as if it had started in reset, or
+- with a value that the core held between the setup phase of the access and the fall
+  of ``rst_n``. This requires a setup phase that began before the fall.
+
+A value that the core held after the fall of ``rst_n`` is never returned.

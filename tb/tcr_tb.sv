@@ -1434,17 +1434,21 @@ module tcr_tb;
     settle();
     read_counters("traffic after the core reset");
 
-    // an access in flight when the core reset asserts completes as if started in reset
-    // A read that ends before the reset asserts is an ordinary read.
+    // accesses in flight when the core reset asserts
+    // A CTRL write completes as if started in reset. A read completes so, or with the
+    // value held before the reset.
     for (int round = 0; round < 10; round++) begin
       real delays [6] = '{0.3, 2.0, 1.1, 1.1, 5.0, 9.0};
       real delay;
       realtime fall;
       logic [11:0] address;
       logic [31:0] written;
+      logic [31:0] low;
+      logic [31:0] high;
       delay = round < 6 ? delays[round] : 1.1 + 5.0 * (round - 6);
       address = round == 1 ? ADDR_ERR : (round == 3 ? ADDR_STATUS : ADDR_QUADS);
       written = {16'h0, 8'(8'h21 + round), 7'h0, 1'(round)};
+      held_range(address, low, high);
       fork
         if (round >= 6) write_ctrl(written, 4'hF);
         else apb_access(1'b0, address, '0, 4'h0, value, error, done);
@@ -1455,11 +1459,10 @@ module tcr_tb;
           fall = $realtime;
         end
       join
-      if (round < 6 && $realtime > fall + 3 * period_ns) begin
-        check(done && error == (round != 3) && value == (round != 3 ? 32'h0 : 32'h4),
-              $sformatf("read of %03h in flight at the core reset gave %08h error %b", address, value, error));
-      end else if (round < 6) begin
-        check(done && !error, $sformatf("read of %03h ending as the core reset fell gave error", address));
+      if (round < 6) begin
+        check(done && (in_reset_outcome(address, value, error) || (!error && value >= low && value <= high)),
+              $sformatf("read of %03h in flight at the core reset gave %08h error %b, held %0d", address, value,
+                        error, low));
       end else begin
         expect_read(ADDR_CTRL, written, 1'b0, "CTRL written as the core reset asserted");
       end
