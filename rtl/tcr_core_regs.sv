@@ -177,14 +177,16 @@ module tcr_core_regs (
 
   // snapshot
   // The held copy has no reset, so a core reset cannot change it while the APB side
-  // reads it.
-  assign snap_take = snap_req_seen & ~x_snap_ack & ~rst;
+  // reads it. No take or acknowledge is made while the reset is reported, because the
+  // APB side can still load on an acknowledge from before the reset, and a request
+  // still seen after a short reset would otherwise be taken again just before that load.
+  assign snap_take = snap_req_seen & ~x_snap_ack & ~x_core_down & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       x_snap_ack <= 1'b0;
     end else begin
-      x_snap_ack <= snap_req_seen;
+      x_snap_ack <= snap_req_seen & ~x_core_down;
     end
   end
 
