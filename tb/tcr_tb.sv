@@ -1484,7 +1484,8 @@ module tcr_tb;
   // Snapshot reads that a core reset overlaps. Each read starts with non-zero counters
   // and ERR, so that a copy taken after the reset, which reads 0, is told apart from
   // the copy that the core held before it. No traffic runs during the read, so the core
-  // holds one value from the start of the access to the reset.
+  // holds one value from the start of the access to the reset. No read follows the
+  // traffic before it, so the copy left from the last read is older and differs too.
 
   int snapshot_in_reset = 0;
   int snapshot_held_over_reset = 0;
@@ -1501,7 +1502,8 @@ module tcr_tb;
     queue_spans(2, 0, 64, 16);
     queue_requests(3, 1, 1, 1, 0, 0, 0, 32);
     drain();
-    settle();
+    ready_mode = READY_HIGH;
+    cycles(8);
   endtask
 
   // rst_n falls offset_ns after the setup phase of the read begins and stays low for
