@@ -4,7 +4,9 @@ Andradite-TCR design review
 The plan was reviewed before design work by reviewers who had no part in it. They
 worked concrete cases through it and reported only faults that they could show,
 R1 to R11. A second review of the plan as fixed found S1 to S3. Every fix below is in
-the plan, the interface specification or the microarchitecture.
+the plan, the interface specification or the microarchitecture. F1 is a clock-crossing
+fault of release 1.0 that a stimulus outside the testbench showed, fixed in the RTL
+after the release.
 
 Tests named +test=NAME are runs of the top-level testbench, and every one of them
 checks each result against the reference model. The model's own self-check runs
@@ -163,6 +165,34 @@ the fixed read latency. The last column gives the outcome of that test or run at
      - +test=core_reset (``coef_valid`` held through the reset, the first write
        accepted after it read back), +test=apb_reset
      - passes
+   * - F1
+     - high
+     - A read of ``STATUS``, ``ERR`` or a counter overlaps a core reset shorter than
+       about two ``pclk`` periods. After the reset the core still sees the request and
+       takes the snapshot again, while the APB side loads on the acknowledge that it
+       saw before the reset, as little as 0.8 ns after the new take. The read returns
+       the cleared counters, and in silicon the load has no settling time.
+     - The take and the acknowledge wait while ``x_core_down`` is high. It rises at
+       the first ``clk`` edge of the logic reset and falls only after the APB side has
+       seen the reset, which ends the read in its in-reset outcome. A load on the old
+       acknowledge takes the copy made before the reset, which the reset does not
+       change. The interface specification gives the two outcomes (section APB
+       registers). A second reset that ends while the APB side still acknowledges the
+       first leaves ``x_core_down`` low with the reset unreported. No request is seen
+       then, because the APB side raises ``x_snap_req`` at least a ``pclk`` period
+       after its acknowledge falls and ``x_core_down`` rises within four ``clk``
+       periods of that. The margin rests on ``pclk`` being more than about three
+       ``clk`` periods.
+     - +test=snapshot_reset (284 reads with ``rst_n`` falling in steps of 0.37 ns and
+       1.27 ns from before the setup phase to after completion, resets of 0.2 to
+       66 ns), crossing checks ``snapshot_acknowledged``, ``snapshot_steady`` and
+       ``snap_ack_taken``, which judge loads while ``x_core_down`` is high. With the
+       acknowledge's new term removed no read returns a wrong value, and only these
+       checks fail. The synchronizer option gives every synchronizer on one clock the
+       same random sequence, so the APB side never sees that acknowledge before the
+       reset report.
+     - passes from commit 11ec232. The release 1.0 RTL returns a copy taken after the
+       reset in 20 reads, 26 with the synchronizer option.
 
 Surviving mutants
 -----------------
@@ -218,11 +248,9 @@ is a model check of a miter of the two designs.
        sign-off's own mutant count does not change. It asserts that every
        ``x_snap_*`` register holds at each edge after one with ``x_snap_ack`` high,
        that the core takes one copy per request, and the same for the configuration
-       word. On the mutant (``make sim-crossing-mutants``, in CI) all 33 runs of
+       word. On the mutant (``make sim-crossing-mutants``, in CI) all 36 runs of
        seeds 1 to 3 with the option fail with ``snapshot_taken_once``, and those of
        +test=apb and +test=random also with ``snapshot_held``. The RTL passes every
-       run. A load while ``x_core_down`` is high is not judged, because after a
-       short core reset the RTL takes the copy again without waiting for the reset
-       report.
+       run. Since the fix of F1 loads are judged while ``x_core_down`` is high too.
      - caught by the crossing check in every run, and still a survivor of sign-off's
        mutant check

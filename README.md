@@ -84,12 +84,19 @@ Nothing stands in `signoff/pending`. These are known and not changed in this rel
   by the crossing checker that the project's own simulations bind to the register
   blocks (`make sim-crossing-mutants`, in CI). The checker is not part of sign-off's
   testbench, so sign-off still counts 103 as a survivor (doc/design_review.rst).
-- A snapshot read that overlaps a core reset shorter than about two `pclk` periods can
-  load a copy that the core took again after the reset, as little as 0.8 ns before
-  the APB side loads it, because the take does not wait for the reset report
-  (`x_core_down`). A stimulus outside the testbench showed it; no testbench run
-  resets the core during a snapshot read, and the crossing checker does not judge loads
-  while the reset report is up. The frozen RTL is not changed for it.
+- In the RTL of release 1.0 a snapshot read that overlaps a core reset shorter than
+  about two `pclk` periods can load a copy that the core took again after the reset,
+  as little as 0.8 ns before the APB side loads it, because the take does not wait
+  for the reset report (`x_core_down`). Commit 11ec232 changes the RTL after the
+  release so that the core neither takes nor acknowledges a snapshot while the report
+  is up, and testbench run `snapshot_reset` covers it (design review, row F1).
+  No layout, netlist or sign-off run above contains that change yet.
+- An `ERR` write that is in progress when `rst_n` falls can complete without an error
+  up to 32 ns after the fall, when the APB side sees the core's acknowledge of the
+  clear before the reset report. The clear has then taken effect before the reset,
+  but the interface specification says that such a write completes as if it had
+  started in reset. A copy of run `snapshot_reset` with `ERR` writes in place of the
+  reads showed it in 77 of 244 writes; no testbench run covers it.
 - Sign-off ran its DRC deck on 69 of the die's 345 windows, and 808 of the 35,342
   compare points of its RTL-to-netlist check rest on random simulation.
 
