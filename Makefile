@@ -122,7 +122,8 @@ final: $(FLOW_DIR)/final.odb
 
 route-timing: $(ROUTE_TIMING)
 
-gds: $(FLOW_DIR)/final.gds route-timing
+# the released layout is the ECO on release 1.0, further below
+gds: eco-gds
 
 PICTURE_WIDTH ?= 960
 picture: $(FLOW_DIR)/tcr_placed.png
@@ -131,11 +132,11 @@ $(FLOW_DIR)/tcr_placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/detail_place.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
-picture-routed: $(FLOW_DIR)/tcr_routed.png
+picture-routed: $(ECO_DIR)/tcr_routed.png
 
-$(FLOW_DIR)/tcr_routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
-	DEF=$(FLOW_DIR)/final.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1 \
-	  || { tail -30 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
+$(ECO_DIR)/tcr_routed.png: $(ECO_DIR)/final.def flow/picture.tcl
+	DEF=$(ECO_DIR)/final.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(ECO_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/logs/picture_routed.log; exit 1; }
 
 # routing use at global route, in tiles of four gcells, and the units that cross the
 # fullest tiles
@@ -149,6 +150,97 @@ $(FLOW_DIR)/tcr_congestion.png: $(FLOW_DIR)/global_route.odb flow/congestion.tcl
 	  > $(FLOW_DIR)/logs/congestion.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/congestion.log; exit 1; }
 	python3 flow/congestion_picture.py --csv $(FLOW_DIR)/reports/global_route_congestion.csv --output $@
 	cat $(FLOW_DIR)/reports/global_route_congestion.rpt
+
+# release 1.0, rebuilt from its own commit
+# It is the start of the functional ECO of release 1.1, so its RTL and scripts are taken
+# from that commit and built as they stood. Tags do not travel with clones, so the release
+# is named by its commit.
+RELEASE_1_0 := 6fe75b7e9df098cf6cbae22bed622166d9dee83c
+START_DIR := $(BUILD)/release-1.0
+START_SOURCE := $(START_DIR)/source
+START_FLOW := $(START_DIR)/flow
+START_RESULTS := $(addprefix $(START_FLOW)/,final.odb final.def final.v final.spef scan_chains.txt pin_order.txt) \
+  $(START_DIR)/synth/$(TOP).v
+
+.PHONY: release-1.0
+release-1.0: $(START_RESULTS)
+
+# the build of that commit runs in a clean environment, since this one exports its own
+# netlist and result paths
+START_COMMIT := $(shell mkdir -p $(START_DIR) && { [ "$$(cat $(START_DIR)/commit 2>/dev/null)" = $(RELEASE_1_0) ] \
+  || echo $(RELEASE_1_0) > $(START_DIR)/commit; } && echo $(START_DIR)/commit)
+
+$(START_RESULTS) &: $(START_COMMIT)
+	rm -rf $(START_SOURCE) && mkdir -p $(START_SOURCE)
+	git archive $(RELEASE_1_0) | tar -x -C $(START_SOURCE)
+	cd $(START_SOURCE) && env -u NETLIST -u RESULTS -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  $(MAKE) BUILD=$(abspath $(START_DIR)) THREADS=$(THREADS) final route-timing \
+	  > $(abspath $(START_DIR))/build.log 2>&1 || { tail -30 $(START_DIR)/build.log; exit 1; }
+	grep -h 'setup WNS\|^eco' $(START_DIR)/build.log | tail -6
+
+# release 1.1: functional ECO on the release 1.0 layout
+# The changed RTL is synthesized, the registers whose next-state logic changed are found
+# against the start's netlist, and the gates that they need go into the routed start with
+# every other cell locked. Fill, extraction, GDS and views follow as for a full layout.
+ECO_DIR := $(BUILD)/eco
+ECO_START := $(START_FLOW)/final.odb
+ECO_FILL_WINDOW ?= 1.0
+ECO_ENV := RESULTS=$(ECO_DIR) FLOW_SCRIPTS=flow
+run_eco = $(ECO_ENV) $(2) $(PNR) $(1) > $(ECO_DIR)/logs/$(notdir $(basename $(1)))$(3).log 2>&1 \
+  || { tail -30 $(ECO_DIR)/logs/$(notdir $(basename $(1)))$(3).log; exit 1; }
+
+.PHONY: eco-patch eco-final eco-route-timing eco-gds
+eco-patch: $(ECO_DIR)/patch.tcl
+
+$(ECO_DIR)/patch.tcl: $(START_DIR)/synth/$(TOP).v $(SYNTH_DIR)/$(TOP).v eco/patch_cones.py
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	python3 eco/patch_cones.py --start $(START_DIR)/synth/$(TOP).v --changed $(SYNTH_DIR)/$(TOP).v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIBS) --tcl $@ --report $(ECO_DIR)/reports/patch.rpt \
+	  || { rm -f $@; exit 1; }
+
+$(ECO_DIR)/functional.odb: $(ECO_START) $(ECO_DIR)/patch.tcl \
+  $(call stamp,eco_functional,eco/functional.tcl flow/eco_route.tcl $(FLOW_SETTINGS))
+	$(call run_eco,eco/functional.tcl,ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_FILL_WINDOW=$(ECO_FILL_WINDOW))
+	grep -h '^functional' $(ECO_DIR)/logs/functional.log
+
+$(ECO_DIR)/fill.odb: $(ECO_DIR)/functional.odb $(call stamp,eco_fill,eco/fill.tcl $(FLOW_SETTINGS))
+	$(call run_eco,eco/fill.tcl)
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/fill.odb \
+  $(call stamp,eco_final,flow/final.tcl $(FLOW_SETTINGS))
+	$(call run_eco,flow/final.tcl)
+
+eco-final: $(ECO_DIR)/final.odb
+
+define eco_timing_rule
+$(ECO_DIR)/reports/route_$(1)_$(2).timing: $(ECO_DIR)/final.odb $(call stamp,eco_route_timing,flow/route_timing.tcl $(FLOW_SETTINGS) $(STAGE_TIMING))
+	$$(call run_eco,flow/route_timing.tcl,MODE=$(1) CORNER=$(2),_$(1)_$(2))
+	grep -h "setup WNS" $(ECO_DIR)/logs/route_timing_$(1)_$(2).log
+endef
+ECO_ROUTE_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_DIR)/reports/route_$(mode)_$(corner).timing))
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call eco_timing_rule,$(mode),$(corner)))))
+
+eco-route-timing: $(ECO_ROUTE_TIMING)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
+	$(GDS_PYTHON) flow/merge_gds.py --def $(ECO_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --empty fakeram --top $(TOP) --output $@ > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	tail -2 $(ECO_DIR)/logs/gds.log
+
+eco-gds: $(ECO_DIR)/final.gds eco-route-timing
+
+# The project checks read the patched layout, and the floorplan, clock tree and scan
+# chains of the start, which the ECO leaves as they were.
+ECO_KEPT := taps.odb cts.odb scan_chains.txt
+
+$(addprefix $(ECO_DIR)/,$(ECO_KEPT)): $(START_FLOW)/final.odb
+	mkdir -p $(ECO_DIR) && ln -sfn $(abspath $(START_FLOW))/$(notdir $@) $@
+
+.PHONY: eco-checks
+eco-checks: $(ECO_DIR)/final.odb $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
+	$(MAKE) --no-print-directory checks FLOW_DIR=$(ECO_DIR) LAYOUT_STAGE=final SCAN_NETLIST=$(ECO_DIR)/final.v
 
 CHECK_DEF ?= $(FLOW_DIR)/detail_place.def
 
@@ -276,9 +368,9 @@ checks:
 # before the tree. Its read back can fail on nets that have no wires yet.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
-VIEWS_DB ?= $(FLOW_DIR)/final.odb
-VIEWS_GDS ?= $(FLOW_DIR)/final.gds
-VIEWS_PIN_ORDER ?= $(FLOW_DIR)/pin_order.txt
+VIEWS_DB ?= $(ECO_DIR)/final.odb
+VIEWS_GDS ?= $(ECO_DIR)/final.gds
+VIEWS_PIN_ORDER ?= $(START_FLOW)/pin_order.txt
 VIEWS_CLOCKS ?= propagated
 VIEWS_EXTRACT_OPTIONS ?=
 VIEW_CORNERS := ss ff
@@ -321,8 +413,6 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_PIN_ORDER): $(FLOW_DIR)/pins.odb
-
 $(VIEWS_DIR)/$(TOP)_pin_order.txt: $(VIEWS_PIN_ORDER)
 	mkdir -p $(@D)
 	cp $< $@
@@ -357,7 +447,7 @@ SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_INPUTS = $(shell python3 -c 'import sys, tomllib; \
   print(" ".join(path for name in sys.argv[1:] for path in tomllib.load(open(name, "rb")).get("files", {}).values()))' \
   $(SIGNOFF_CONFIGS))
-SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(SIM_DIR) $(CHECKS_DIR) $(STAMP_DIR) $(SIGNOFF_LOGS)
+SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(START_DIR) $(ECO_DIR) $(VIEWS_DIR) $(SIM_DIR) $(CHECKS_DIR) $(STAMP_DIR) $(SIGNOFF_LOGS)
 
 # four jobs keep a whole run within the machine's memory
 SIGNOFF_JOBS ?= 4
@@ -381,7 +471,7 @@ signoff-locked:
 	    echo "not run, the rebuild failed" > $$log.log; echo 1 > $$log.status; \
 	  fi; \
 	done
-	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory checks 2>&1; \
+	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory eco-checks 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/checks.status; } | tee $(SIGNOFF_LOGS)/checks.log
 	@status=0; open=0; \
 	echo; echo "sign-off summary"; \

@@ -3,8 +3,16 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tcr.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# release 1.1 is a functional ECO on the routed and filled layout of release 1.0, rebuilt
+# from that release's commit
+[frozen]
+start = "build/release-1.0/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core_regs._0694_", "u_core_regs._1228_"]
+reason = "the patch replaces the two gates that drive the snapshot take (u_core_regs._0694_) and the next state of x_snap_ack (u_core_regs._1228_), since both must now wait for x_core_down; the new gates eco_1 and eco_0 drive their nets in their places"
 
 [[mode]]
 name = "func"
@@ -124,3 +132,13 @@ built = "build/views/tcr_shift.sdc"
 [[rebuilt]]
 committed = "views/tcr_pin_order.txt"
 built = "build/views/tcr_pin_order.txt"
+
+# margins that the ECO keeps after extraction: hold at the fast corner and setup at the
+# slow one, over both modes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
