@@ -231,6 +231,25 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
 
 eco-gds: $(ECO_DIR)/final.gds eco-route-timing
 
+# slack at the nets that the patch drives anew, on the start and on the patched layout
+.PHONY: eco-patch-timing
+eco-patch-timing: $(ECO_DIR)/reports/patch_timing.txt
+
+$(ECO_DIR)/reports/patch_timing.txt: $(ECO_DIR)/final.odb $(START_FLOW)/final.odb eco/patch_timing.tcl
+	nets=$$(sed -n 's/^functional: \(.*\) taken from .*/\1/p' $(ECO_DIR)/logs/functional.log); \
+	[ -n "$$nets" ] || { echo "no patched nets in $(ECO_DIR)/logs/functional.log"; exit 1; }; \
+	rm -f $@.run; \
+	for layout in start:$(START_FLOW) patched:$(ECO_DIR); do \
+	  for mode in func shift; do for corner in slow fast; do \
+	    log=$(ECO_DIR)/logs/patch_timing_$${layout%%:*}_$${mode}_$$corner.log; \
+	    RESULTS=$${layout#*:} FLOW_SCRIPTS=flow MODE=$$mode CORNER=$$corner PATCH_NETS="$$nets" \
+	      $(PNR) eco/patch_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep '^patch timing' $$log | sed "s/^patch timing/$${layout%%:*}/" >> $@.run; \
+	  done; done; \
+	done
+	mv $@.run $@
+	cat $@
+
 # The project checks read the patched layout, and the floorplan, clock tree and scan
 # chains of the start, which the ECO leaves as they were.
 ECO_KEPT := taps.odb cts.odb scan_chains.txt
