@@ -189,6 +189,10 @@ ECO_ENV := RESULTS=$(ECO_DIR) FLOW_SCRIPTS=flow
 run_eco = $(ECO_ENV) $(2) $(PNR) $(1) > $(ECO_DIR)/logs/$(notdir $(basename $(1)))$(3).log 2>&1 \
   || { tail -30 $(ECO_DIR)/logs/$(notdir $(basename $(1)))$(3).log; exit 1; }
 
+# The project checks are run with the patched layout as their FLOW_DIR, and then take
+# none of the rules below, which would otherwise stand twice for some files.
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_DIR)))
+
 .PHONY: eco-patch eco-final eco-route-timing eco-gds
 eco-patch: $(ECO_DIR)/patch.tcl
 
@@ -260,6 +264,7 @@ $(addprefix $(ECO_DIR)/,$(ECO_KEPT)): $(START_FLOW)/final.odb
 .PHONY: eco-checks
 eco-checks: $(ECO_DIR)/final.odb $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
 	$(MAKE) --no-print-directory checks FLOW_DIR=$(ECO_DIR) LAYOUT_STAGE=final SCAN_NETLIST=$(ECO_DIR)/final.v
+endif
 
 CHECK_DEF ?= $(FLOW_DIR)/detail_place.def
 
@@ -353,12 +358,30 @@ design-report:
 	done; \
 	exit $$status
 
+# The platform's DRC deck on the windows that no recorded draw of sign-off's sampled DRC
+# checked (tests/cases/drc_windows.txt, from flow/drc_drawn.py). A marker fails unless
+# its rule also has markers in the windows that sign-off drew and does not judge (its
+# violations.txt).
+DRC_REFERENCE ?= $(BUILD)/signoff/tcr/drc/violations.txt
+DRC_WINDOWS_LIST ?= tests/cases/drc_windows.txt
+DRC_WINDOWS_OPTIONS ?=
+
+.PHONY: drc-windows
+drc-windows:
+	@test -f $(FLOW_DIR)/final.gds -a -f $(FLOW_DIR)/final.def -a -f $(firstword $(DRC_REFERENCE)) \
+	  || { echo "drc windows: FAIL, no $(FLOW_DIR)/final.gds, $(FLOW_DIR)/final.def or $(DRC_REFERENCE)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/drc_windows
+	@$(GDS_PYTHON) flow/drc_windows.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def \
+	  --lef $(MACRO_LEFS) --deck $(PLATFORM_DIR)/drc/asap7.lydrc --reference $(DRC_REFERENCE) \
+	  --windows $(DRC_WINDOWS_LIST) --work $(CHECKS_DIR)/drc_windows --jobs 8 $(DRC_WINDOWS_OPTIONS)
+
 # all checks that apply to what is built, then the count of items
 CHECK_TARGETS := xprop \
   $(if $(wildcard tb/tcr_latency_tb.sv),sim-latency) \
   $(if $(wildcard $(FLOW_DIR)/taps.odb),design-report) \
   $(if $(and $(LAYOUT_STAGE),$(wildcard $(SCAN_CHAIN_LIST))),scan-sim) \
-  $(if $(wildcard $(FLOW_DIR)/cts.odb),clock-report)
+  $(if $(wildcard $(FLOW_DIR)/cts.odb),clock-report) \
+  drc-windows
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
