@@ -82,6 +82,17 @@ def clip(gds, top, box, halo, output, inject):
     flat.write(output)
 
 
+def rule_of(category):
+    # The deck names some rules only in their description, and repeats others in the
+    # name; sign-off's lists give the bare rule.
+    text = category.name().strip() or category.description.split(":")[0].strip()
+    text = text.split(" : ")[0].strip()
+    half = len(text) // 2
+    if len(text) % 2 == 0 and text[:half] == text[half:]:
+        text = text[:half]
+    return text
+
+
 def run_window(job):
     name, box, args = job
     gds = os.path.abspath(os.path.join(args.work, f"{name}.gds"))
@@ -111,7 +122,7 @@ def run_window(job):
                 xs, ys = numbers[0::2], numbers[1::2]
                 x, y = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
                 if box.left <= x < box.right and box.bottom <= y < box.top:
-                    markers.append((category.name(), x, y))
+                    markers.append((rule_of(category), x, y))
     return name, markers
 
 
