@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Windows that sign-off's sampled DRC checked, read from the window files of its runs.
 
-Each run's drc folder holds one GDS a window, flat and clipped with a halo. The window
-is the grid cell under the median centre of the layers that the clip cuts. Writes the
-windows that no run checked, for flow/drc_windows.py, and prints the count of each run.
+Each run's drc folder holds one flat GDS a window, with the shapes that reach into it.
+The window of a file is the grid cell under the median centre of its shapes (see
+window_of). Writes the windows that no run checked, for flow/drc_windows.py, and prints
+the count of each run.
 """
 
 import argparse
@@ -19,23 +20,29 @@ ROWS = 15
 
 
 def window_of(path, width, height):
+    """The window of one file: the grid cell under the median centre of its shapes.
+
+    A file holds the shapes that reach into its window, whole or cut, and a few from
+    further off (a sliver of a neighbouring cell), so the median of all shapes' centres
+    is taken; shapes longer than a window and a half (straps that cross the die) are
+    left out."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    step_x, step_y = width / COLUMNS, height / ROWS
     xs = []
     ys = []
     for index in layout.layer_indexes():
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() < 1.6 * width / COLUMNS:
-            xs.append(box.center().x)
-        if box.height() < 1.6 * height / ROWS:
-            ys.append(box.center().y)
-    if not xs or not ys:
-        sys.exit(f"{path}: no layer is cut to a window")
-    return int(statistics.median(xs) / (width / COLUMNS)), int(statistics.median(ys) / (height / ROWS))
+        for shape in top.begin_shapes_rec(index).each():
+            box = shape.shape().dbbox().transformed(shape.dtrans())
+            if box.width() < 1.5 * step_x and box.height() < 1.5 * step_y:
+                xs.append(box.center().x)
+                ys.append(box.center().y)
+    if not xs:
+        sys.exit(f"{path}: no shape smaller than a window")
+    column = min(COLUMNS - 1, max(0, int(statistics.median(xs) / step_x)))
+    row = min(ROWS - 1, max(0, int(statistics.median(ys) / step_y)))
+    return column, row
 
 
 def main():
