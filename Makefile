@@ -21,6 +21,8 @@ all: place
 
 # layout
 FLOW_DIR := $(BUILD)/flow
+# the functional ECO of release 1.1 on the rebuilt release 1.0 layout
+ECO_DIR := $(BUILD)/eco
 NETLIST ?= $(BUILD)/synth/$(TOP).v
 export RESULTS := $(FLOW_DIR)
 export NETLIST SDC_FUNC SDC_SHIFT
@@ -182,7 +184,6 @@ $(START_RESULTS) &: $(START_COMMIT)
 # The changed RTL is synthesized, the registers whose next-state logic changed are found
 # against the start's netlist, and the gates that they need go into the routed start with
 # every other cell locked. Fill, extraction, GDS and views follow as for a full layout.
-ECO_DIR := $(BUILD)/eco
 ECO_START := $(START_FLOW)/final.odb
 ECO_FILL_WINDOW ?= 1.0
 ECO_ENV := RESULTS=$(ECO_DIR) FLOW_SCRIPTS=flow

@@ -126,7 +126,7 @@ At the two re-driven nets (``make eco-patch-timing``) the tightest figure is hol
 FF in func on the next state of ``x_snap_ack``, +32.2 ps before and +29.8 ps after;
 the copy registers' enable keeps +66.6 ps of hold at FF and +332.8 ps of setup at SS.
 The flow's timer reads setup about 7.5 ps below sign-off, whose figures for the
-release are in runs/release-1.1.rst.
+release are in the record of run release-1.1.
 
 Equivalence
 -----------
