@@ -2,7 +2,7 @@ name,figure,value
 tcr,bench_clocks_per_quad,2
 tcr,bench_lanes,2
 tcr,bench_span_clocks_per_quad,4
-tcr,cell_area_um2,8983.96
+tcr,cell_area_um2,8983.99
 tcr,core_area_um2,31782.5
 tcr,die_area_um2,32578.7
 tcr,excepted_endpoints,142
@@ -14,6 +14,6 @@ tcr,power_mw,58.3669
 tcr,quad_clocks_times_lanes,4
 tcr,setup_slack_ns,0.034757
 tcr,span_clocks_times_lanes,8
-tcr,synth_cells,47522
+tcr,synth_cells,48991
 tcr,timed_endpoints,47974
-tcr,wire_length_um,368340
+tcr,wire_length_um,368344
