@@ -6,7 +6,7 @@ worked concrete cases through it and reported only faults that they could show,
 R1 to R11. A second review of the plan as fixed found S1 to S3. Every fix below is in
 the plan, the interface specification or the microarchitecture. F1 is a clock-crossing
 fault of release 1.0 that a stimulus outside the testbench showed, fixed in the RTL
-after the release.
+after that release and in the layout of release 1.1 by a functional ECO.
 
 Tests named +test=NAME are runs of the top-level testbench, and every one of them
 checks each result against the reference model. The model's own self-check runs
@@ -191,8 +191,9 @@ the fixed read latency. The last column gives the outcome of that test or run at
        checks fail. The synchronizer option gives every synchronizer on one clock the
        same random sequence, so the APB side never sees that acknowledge before the
        reset report.
-     - passes from commit 11ec232. The release 1.0 RTL returns a copy taken after the
-       reset in 20 reads, 26 with the synchronizer option.
+     - passes from commit 11ec232, and in release 1.1 (commit 4c2ce36, ECO run eco-1).
+       The release 1.0 RTL returns a copy taken after the reset in 20 reads, 26 with
+       the synchronizer option.
 
 Surviving mutants
 -----------------

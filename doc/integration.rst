@@ -20,6 +20,40 @@ report, such as the arrival at the SRAM clock pins, were measured on the same da
 with the same extraction and constraints. Coordinates are in um from the lower-left
 corner of the die.
 
+Release 1.1
+-----------
+
+Release 1.1 (commit 4c2ce36, run release-1.1) is a functional ECO on the routed
+database of release 1.0 (commit 6fe75b7). For the chip:
+
+- Pins, outline and the abstract LEF are those of release 1.0: the committed LEF, both
+  SDC files and the pin order are unchanged, and sign-off's frozen check held ports,
+  pins, pin order, outline, placement and the clock tree to the rebuilt release 1.0
+  layout.
+- Behaviour: a read of ``STATUS``, ``ERR`` or a counter that overlaps a core reset
+  completes as if it had started in reset, or with a value that the core held before
+  ``rst_n`` fell, and never with a value that the core held after the fall, however
+  short the reset (interface specification, section APB registers). Release 1.0 could
+  return a copy that the core took again after a reset shorter than about two ``pclk``
+  periods, loaded with as little as 0.8 ns of settling. Nothing else at the ports
+  changes.
+- Layout: two cells added (``eco_0``, NOR2x1 at (186.570, 7.020); ``eco_1``, OR3x4 at
+  (187.110, 7.020)) and two removed, in the core register block at the south-east
+  corner below the APB pins; six nets rerouted; no other cell moved or resized. Cell
+  area grows by 0.03 um2 to 8,983.99 um2.
+- The Liberty models change slightly: no table value of the SS model moves by more
+  than 0.62 ps (``apb_prdata[1]`` clock-to-output) and none of the FF model by more
+  than 0.24 ps, where 26 tables take a new index template; area grows by 0.03 um2.
+  The models that run release-1.1 wrote equal the committed ones byte for byte, and
+  those differ from release 1.0's by these amounts.
+- Timing, clock arrival, power and IR drop: sign-off of run release-1.1 gives the
+  same worst slack as release 1.0 in every mode and corner to 0.1 ps in ``func`` (setup +34.8 ps at SS,
+  hold +7.9 ps at FF) and to 0.5 ps in ``shift``, the same clock arrivals (the clock
+  tree is release 1.0's), 58.37 mW on the sustained workload at TT and 1.11% of static
+  drop.
+
+The tables below carry the figures of release 1.0 where 1.1 leaves them as they were.
+
 Outline
 -------
 

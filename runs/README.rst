@@ -1,7 +1,9 @@
 Run records
 ===========
 
-Each row is a run that decided something. `freeze <freeze.rst>`_ records the RTL freeze and its outline. Timing is at the slow corner with 5%
+Each row is a run that decided something. `freeze <freeze.rst>`_ records the RTL freeze and its outline.
+Releases are named by their commits: tags do not travel with clones of this repository.
+Release 1.0 is commit 6fe75b7 and release 1.1 commit 4c2ce36. Timing is at the slow corner with 5%
 derates and the uncertainty; before the clock tree the clocks are ideal.
 
 .. list-table::
@@ -112,6 +114,33 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - +34.8
      - 0
      - +7.9
+     - 0
+     - 0
+     - 8,984
+   * - `eco-1 <eco-1.rst>`_
+     - 0eff734
+     - functional ECO on the rebuilt release 1.0 layout, GDS
+     - +27.3 (flow timer, SS, as before the patch)
+     - 0
+     - +8.1 (flow timer, FF, as before)
+     - 0
+     - 0 (router)
+     - 8,984
+   * - `drc-1 <drc-1.rst>`_
+     - 2a4cbee
+     - sign-off DRC, 16 seeded draws, and the own check of the 113 others
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a
+   * - `release-1.1 <release-1.1.rst>`_
+     - 4c2ce36
+     - full sign-off with --release, PASS
+     - +34.8
+     - 0
+     - +7.9 (FF, both modes)
      - 0
      - 0
      - 8,984

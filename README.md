@@ -10,64 +10,91 @@ so one quad leaves every two clocks.
 
 ![Routed layout](doc/images/tcr_routed.png)
 
-The picture shows the routed layout of run release-1.0 (commit 6fe75b7): the two macro rows
-against the north and south edges with their pin channels, the logic in the central
-channel and the east region, and the signal wires on M2 to M7.
+The picture shows the routed and filled layout of release 1.1 (run release-1.1, drawn
+from the patched layout of run eco-1, whose DEF equals the release rebuild's): the two
+macro rows against the north and south edges with their pin channels, the logic in the
+central channel and the east region, the signal wires on M2 to M7 and the fill cells.
 
 ## Status
 
-Release 1.0 is commit 6fe75b7, tagged `v1.0`. A clean rebuild of it by `make signoff`
-gave **SIGNOFF PASS** in both modes at SS, TT and FF, with the committed hand-off views
-rebuilt equal and the outline goal met, and all 32 project checks passed (run
-release-1.0). runs/release-1.0.rst holds the whole sign-off summary, the clock report,
-the latency of every bank and the checksums of the GDS, SPEF and netlists. The layout
-and every figure equal those of run signoff-4 (commit 07d7fbc). The RTL is frozen at
-commit fd3979b with the outline below (runs/freeze.rst); the synchronizer wrapper has
-since gained a simulation-only option that synthesis never reads. Every figure in the
-table comes from run release-1.0 unless the row names another.
+Release 1.1 is commit 4c2ce36, a functional ECO on the routed database of release 1.0
+(commit 6fe75b7). Tags do not travel with this repository, so both releases are named
+by their commits. A clean rebuild of commit 4c2ce36 by `make signoff SIGNOFF_FLAGS=--release`
+gave **SIGNOFF PASS** in both modes at SS, TT and FF, with the frozen check judged
+against the rebuilt release 1.0 layout, the committed hand-off views rebuilt equal and
+all 145 project check items passed (the 32 checks of release 1.0 and the 113 DRC
+windows) (run release-1.1, runs/release-1.1.rst). The figures
+of the record (runs/signoff.csv) were written from the same layout beforehand by
+`--only` runs, because sign-off refuses `--record` in a release run.
 
-Commit 1624e53, which adds the proof of mutant 20 and the crossing checker to the
-project's tests and changes nothing that sign-off reads, was rebuilt clean and signed
-off again in run signoff-5: SIGNOFF PASS with the same figures, SPEF and netlists
-(runs/signoff-5.rst).
+What 1.1 changes: the core neither takes nor acknowledges a snapshot while a core reset
+is reported, so a snapshot read that overlaps a short core reset can no longer load a
+copy that the core took again after the reset (design review, row F1). The RTL change
+is commit 11ec232; `make release-1.0` rebuilds release 1.0 from its commit, and the ECO
+stage (`eco/`, run eco-1) puts the changed logic into that routed database: 2 cells
+added, 2 removed, none moved or resized, 6 nets rerouted. Pins, outline, placement of
+every other cell and the clock tree are those of release 1.0; sign-off's frozen check
+holds them.
+
+Release 1.0 is commit 6fe75b7, signed off by a clean rebuild in run release-1.0
+(runs/release-1.0.rst); its figures are in that record and in run signoff-5.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +34.8 ps (func, SS) | release-1.0 |
-| Hold, both modes, SS/TT/FF | slack ≥ 0 | +7.9 ps (func and shift, FF) | release-1.0 |
-| Setup margin kept (plan) | ≥ 20 ps at SS | +34.8 ps | release-1.0 |
-| Hold margin kept (plan) | ≥ 5 ps at FF | +7.9 ps | release-1.0 |
-| Clock insertion delay, clk, SS | ≤ 350 ps | 248.7 to 270.6 ps | release-1.0, clock report |
-| Clock skew, clk, SS | ≤ 80 ps | 21.9 ps | release-1.0, clock report |
-| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.1 ps at SS, 6.6 ps at FF | release-1.0, clock report |
-| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | release-1.0, latency test |
-| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | release-1.0, bench workload |
-| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | release-1.0, bench workload |
-| SLVT share of cells | ≤ 32% | 7.5% | release-1.0, design report |
+| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +34.8 ps (func, SS) | release-1.1 |
+| Hold, both modes, SS/TT/FF | slack ≥ 0 | +7.9 ps (func and shift, FF) | release-1.1 |
+| Setup margin kept (plan) | ≥ 20 ps at SS | +34.8 ps | release-1.1 |
+| Hold margin kept (plan) | ≥ 5 ps at FF | +7.9 ps | release-1.1 |
+| Clock insertion delay, clk, SS | ≤ 350 ps | 248.7 to 270.6 ps | release-1.1, clock report (the clock tree is release 1.0's) |
+| Clock skew, clk, SS | ≤ 80 ps | 21.9 ps | release-1.1, clock report |
+| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.1 ps at SS, 6.6 ps at FF | release-1.1, clock report |
+| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | release-1.1, latency test |
+| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | release-1.1, bench workload |
+| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | release-1.1, bench workload |
+| SLVT share of cells | ≤ 32% | 8.81% of the routed layout's 57,874 logic cells | release-1.1, design report |
 | Utilization at RTL freeze, 1.6:1 | 52% | 52.02%, aspect 1.600 | place-1 |
-| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | release-1.0 |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | release-1.0 |
-| Static IR drop per rail | ≤ 2% | 1.11% | release-1.0 |
-| Cells | about 50,000 (ceiling 100,000) | 47,522 synthesized, 57,874 after layout | release-1.0 |
+| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | release-1.1 |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | release-1.1 |
+| Static IR drop per rail | ≤ 2% | 1.11% (7.80 mV) | release-1.1 |
+| Cells | about 50,000 (ceiling 100,000) | 48,991 synthesized from the 1.1 RTL, 57,874 in the layout | release-1.1 |
 
 The outline, frozen with the RTL: core 225.504 × 140.940 um, die 227.664 × 143.100 um.
 Power on the sustained workload is 58.4 mW at TT, 31.0 mW of it in the macros, whose
 figures are the specification's assumption. Every path through a macro rests on the
-kit's typical-only SRAM view with a 10% derate, so those figures are estimates.
+kit's typical-only SRAM view with a 10% derate, so those figures are estimates. The
+synthesized cell count is that of a fresh synthesis of the 1.1 RTL, which maps some
+units differently; the layout keeps release 1.0's cells but for the ECO's two.
 
 ### Closed
 
 - Timing in both modes at SS, TT and FF after extraction, with 5 ps of hold at FF
-  and 20 ps of setup at SS kept by the ECO stage (runs/route-2.rst, doc/plan.rst).
+  and 20 ps of setup at SS kept by the ECO stage (runs/route-2.rst, doc/plan.rst), and
+  kept by the functional ECO of 1.1 (run eco-1: the flow's slack before and after the
+  patch is the same in every mode and corner).
 - The hand-off views: GDS, abstract LEF with M8 open between the block's straps and
   the M9 supply pins clear, Liberty models at SS and FF with the port budgets in their
   header, netlists, SPEF, SDC and the pin order. The small ones are committed in
   `views/` and sign-off compares them with the clean rebuild. The integration notes
-  (doc/integration.rst) carry the figures of run release-1.0.
+  (doc/integration.rst) carry the figures of run release-1.0, and those that 1.1
+  changes with the figures of run release-1.1.
+- Release 1.0's crossing fault: a snapshot read that overlaps a core reset shorter than
+  about two `pclk` periods could load a copy that the core took again after the reset,
+  as little as 0.8 ns before the APB side loaded it, because the take did not wait for
+  the reset report (`x_core_down`). Testbench run `snapshot_reset` (284 reads with
+  `rst_n` falling at many phases, resets shorter and longer than two `pclk` periods,
+  with and without the synchronizers' extra edge) fails on the release 1.0 RTL
+  (`snapshot_acknowledged`, `snapshot_steady`) and passes on 1.1 in `make test`; the
+  changed lines' mutants are in `make sim-crossing-mutants` (design review, row F1).
+- DRC over the die: the platform's deck, which sign-off runs, has checked every one of
+  the 345 windows of the 1.1 layout, 232 in sixteen of sign-off's own seeded draws and
+  the 113 others in the project check `make drc-windows`, with no judged marker (run
+  drc-1; the release run's check passed them again). Nine in ten by
+  sign-off's draws alone is not met; see Open.
 
 ### Open
 
-Nothing stands in `signoff/pending`. These are known and not changed in this release:
+Nothing stands in `signoff/pending`, since every sign-off check passes; the one pending
+target is listed below with its reason. These are known and not changed in this release:
 
 - The specification's reciprocal has a relative error below 2^-17 and gives
   `rcp(1.0)` = 0x3F7FFFC0, so a projective quad with q = 1 does not return s and t
@@ -84,21 +111,30 @@ Nothing stands in `signoff/pending`. These are known and not changed in this rel
   by the crossing checker that the project's own simulations bind to the register
   blocks (`make sim-crossing-mutants`, in CI). The checker is not part of sign-off's
   testbench, so sign-off still counts 103 as a survivor (doc/design_review.rst).
-- In the RTL of release 1.0 a snapshot read that overlaps a core reset shorter than
-  about two `pclk` periods can load a copy that the core took again after the reset,
-  as little as 0.8 ns before the APB side loads it, because the take does not wait
-  for the reset report (`x_core_down`). Commit 11ec232 changes the RTL after the
-  release so that the core neither takes nor acknowledges a snapshot while the report
-  is up, and testbench run `snapshot_reset` covers it (design review, row F1).
-  No layout, netlist or sign-off run above contains that change yet.
+- Of the 1.1 change's mutants, the one that drops the reset report from the
+  acknowledge (`snap_ack_in_reset_report`) is caught only by the crossing checker's
+  assertion `snap_ack_taken`; no testbench read comes out wrong with it. A second core
+  reset that the APB side never sees reported is harmless only while a `pclk` period
+  is longer than about three `clk` periods (design review, row F1).
 - An `ERR` write that is in progress when `rst_n` falls can complete without an error
   up to 32 ns after the fall, when the APB side sees the core's acknowledge of the
   clear before the reset report. The clear has then taken effect before the reset,
   but the interface specification says that such a write completes as if it had
   started in reset. A copy of run `snapshot_reset` with `ERR` writes in place of the
   reads showed it in 77 of 244 writes; no testbench run covers it.
-- Sign-off ran its DRC deck on 69 of the die's 345 windows, and 808 of the 35,342
-  compare points of its RTL-to-netlist check rest on random simulation.
+- Nine in ten of the die's DRC windows checked by sign-off's own draws: sixteen seeded
+  draws on the 1.1 layout checked 232 of the 345 windows (67.2%), and each of the last
+  ones added 2 to 4. Pending, reason tool: sign-off's draw favours windows with logic,
+  and gave each window under macros about one draw in 84, so nine in ten would take
+  several hundred draws. The project check `make drc-windows` stands in: it runs the
+  platform's deck on the 113 windows that no draw checked (run drc-1).
+- The kit's own layout of DFFASRHQNx1, the flop of the two reset synchronizers, breaks
+  LIG.SDT.S.8 and V1.S.4 of the platform's deck when checked alone. Sign-off counts both
+  among the rules that stock blocks break and does not judge them (run drc-1).
+- 808 of the 35,342 compare points of sign-off's RTL-to-netlist check rest on random
+  simulation.
+- Sign-off 1.6d refuses `--record` in a release run, so the release was run with
+  `--release` alone after the record had been written from the same layout.
 
 Notes on the checks:
 
@@ -112,9 +148,10 @@ Notes on the checks:
 - Each bank's SRAM clock gate has its own branch of the tree, which shares only the
   upper levels with the bank's stations; a shared branch put the SRAMs 40 ps late and
   was reverted (run route-1).
-- Placement's repair leaves most cells RVT (73%), which the plan allows for leakage,
-  and the 1,313 hold buffers of the ECO are RVT too. The SLVT share is read after the
-  clock tree, before them.
+- Placement's repair leaves most cells RVT (74% of the routed layout), which the plan
+  allows for leakage, and the 1,313 hold buffers of the ECO are RVT too. The SLVT share
+  is now read on the routed layout (8.81%); release 1.0 read it after the clock tree
+  (7.5%).
 
 Sign-off takes one list of open items, `signoff/pending`, so there is no `tb/pending`.
 Run records are in `runs/`.
@@ -156,14 +193,17 @@ these need and calls it.
 
 | Target | What it does |
 |---|---|
-| `make gds` | synthesis and the layout flow to the merged GDS, with post-route timing |
+| `make gds` | synthesis, the rebuild of release 1.0, the functional ECO on it, fill, extraction and the merged GDS of release 1.1, with post-route timing |
+| `make release-1.0` | rebuilds release 1.0 (commit 6fe75b7) from its own commit into `build/release-1.0`: the start of the ECO |
+| `make eco-patch`, `make eco-final`, `make eco-route-timing`, `make eco-patch-timing` | the ECO's stages on their own: the patch from the two netlists, the patched and filled layout, its timing, and the slack at the re-driven nets before and after |
+| `make drc-windows` | the platform's DRC deck on the windows that sign-off's draws left (`tests/cases/drc_windows.txt`) |
 | `make views` | LEF, Liberty per corner, netlists, SPEF, SDC and pin order, read back and held to the port budgets |
 | `make views-commit` | copies the small views into `views/` after a new layout |
-| `make checks` | scan shift, four-state reset, latency, clock, Vt and utilization checks |
+| `make checks` | scan shift, four-state reset, latency, clock, Vt and utilization checks and the DRC windows; `make eco-checks` runs them on the patched layout |
 | `make equiv-final` | equivalence of the routed netlist |
 | `make prove-mutant20` | model check that mutant 20 of the cube front changes no port of the datapath |
 | `make sim-crossing-mutants` | the crossing checker on changed copies of the RTL (`tests/cases/crossing_mutants.tsv`), each of which must fail the assertions named for it |
-| `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks` |
+| `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks`; `SIGNOFF_FLAGS=--release` for a release |
 | `make picture`, `make picture-routed`, `make picture-congestion` | layout pictures and the congestion map at global route |
 
 Build products go to `build/`. Only SIGNOFF PASS from `signoff run signoff/tcr.toml`
