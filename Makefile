@@ -360,7 +360,8 @@ design-report:
 	exit $$status
 
 # The platform's DRC deck on the windows that no recorded draw of sign-off's sampled DRC
-# checked (tests/cases/drc_windows.txt, from flow/drc_drawn.py). A marker fails unless
+# checked (tests/cases/drc_windows.txt, which flow/drc_drawn.py writes from the record of
+# draws tests/cases/drc_draws.txt). A marker fails unless
 # its rule also has markers in the windows that sign-off drew and does not judge (its
 # violations.txt).
 DRC_REFERENCE ?= $(BUILD)/signoff/tcr/drc/violations.txt
