@@ -144,3 +144,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0
      - 0
      - 8,984
+   * - `drc-2 <drc-2.rst>`_
+     - d0e0206
+     - sign-off DRC, 24 more seeded draws (315 of 345 windows), and the own check of the 30 others
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a

@@ -316,7 +316,8 @@ Not checked in full
 
 - The DRC deck of this run ran on 69 of the die's 345 windows; sixteen further draws
   and the project check ``make drc-windows`` cover the rest (run drc-1), and nine in
-  ten by sign-off's draws alone is not met.
+  ten by sign-off's draws alone was not met at this run. Run drc-2 later drew 24 more
+  seeds on the same layout and reached 315 of 345.
 - 806 of the 35,342 compare points of the ``rtl`` check rest on 20,000 random cycles.
 - Every path through a macro, and the macros' power, rest on the kit's typical-only
   view and the specification's power figures.
