@@ -21,8 +21,6 @@ all: place
 
 # layout
 FLOW_DIR := $(BUILD)/flow
-# the functional ECO of release 1.1 on the rebuilt release 1.0 layout
-ECO_DIR := $(BUILD)/eco
 NETLIST ?= $(BUILD)/synth/$(TOP).v
 export RESULTS := $(FLOW_DIR)
 export NETLIST SDC_FUNC SDC_SHIFT
@@ -49,7 +47,8 @@ $(eval $(call stage_rule,pins,taps))
 $(eval $(call stage_rule,taps,grid))
 $(eval $(call stage_rule,grid,global_place,$(SDC_FUNC)))
 $(eval $(call stage_rule,global_place,scan_stitch))
-$(eval $(call stage_rule,scan_stitch,detail_place,$(SDC_FUNC)))
+$(eval $(call stage_rule,scan_stitch,spares))
+$(eval $(call stage_rule,spares,detail_place,$(SDC_FUNC)))
 
 # clock tree to the final database
 STAGE_TIMING := flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -124,8 +123,7 @@ final: $(FLOW_DIR)/final.odb
 
 route-timing: $(ROUTE_TIMING)
 
-# the released layout is the ECO on release 1.0, further below
-gds: eco-gds
+gds: $(FLOW_DIR)/final.gds route-timing
 
 PICTURE_WIDTH ?= 960
 picture: $(FLOW_DIR)/tcr_placed.png
@@ -134,11 +132,11 @@ $(FLOW_DIR)/tcr_placed.png: $(FLOW_DIR)/detail_place.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/detail_place.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
-picture-routed: $(ECO_DIR)/tcr_routed.png
+picture-routed: $(FLOW_DIR)/tcr_routed.png
 
-$(ECO_DIR)/tcr_routed.png: $(ECO_DIR)/final.def flow/picture.tcl
-	DEF=$(ECO_DIR)/final.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(ECO_DIR)/logs/picture_routed.log 2>&1 \
-	  || { tail -30 $(ECO_DIR)/logs/picture_routed.log; exit 1; }
+$(FLOW_DIR)/tcr_routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	DEF=$(FLOW_DIR)/final.def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/picture_routed.log; exit 1; }
 
 # routing use at global route, in tiles of four gcells, and the units that cross the
 # fullest tiles
@@ -154,15 +152,14 @@ $(FLOW_DIR)/tcr_congestion.png: $(FLOW_DIR)/global_route.odb flow/congestion.tcl
 	cat $(FLOW_DIR)/reports/global_route_congestion.rpt
 
 # release 1.0, rebuilt from its own commit
-# It is the start of the functional ECO of release 1.1, so its RTL and scripts are taken
-# from that commit and built as they stood. Tags do not travel with clones, so the release
-# is named by its commit.
+# Release 1.2 keeps its pins, pin order and outline, and sign-off's frozen check compares
+# the new layout with this one. Its RTL and scripts are taken from that commit and built
+# as they stood. Tags do not travel with clones, so the release is named by its commit.
 RELEASE_1_0 := 6fe75b7e9df098cf6cbae22bed622166d9dee83c
 START_DIR := $(BUILD)/release-1.0
 START_SOURCE := $(START_DIR)/source
 START_FLOW := $(START_DIR)/flow
-START_RESULTS := $(addprefix $(START_FLOW)/,final.odb final.def final.v final.spef scan_chains.txt pin_order.txt) \
-  $(START_DIR)/synth/$(TOP).v
+START_RESULTS := $(addprefix $(START_FLOW)/,final.def pin_order.txt)
 
 .PHONY: release-1.0
 release-1.0: $(START_RESULTS)
@@ -176,96 +173,9 @@ $(START_RESULTS) &: $(START_COMMIT)
 	rm -rf $(START_SOURCE) && mkdir -p $(START_SOURCE)
 	git archive $(RELEASE_1_0) | tar -x -C $(START_SOURCE)
 	cd $(START_SOURCE) && env -u NETLIST -u RESULTS -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
-	  $(MAKE) BUILD=$(abspath $(START_DIR)) THREADS=$(THREADS) final route-timing \
+	  $(MAKE) BUILD=$(abspath $(START_DIR)) THREADS=$(THREADS) final \
 	  > $(abspath $(START_DIR))/build.log 2>&1 || { tail -30 $(START_DIR)/build.log; exit 1; }
-	grep -h 'setup WNS\|^eco' $(START_DIR)/build.log | tail -6
-
-# release 1.1: functional ECO on the release 1.0 layout
-# The changed RTL is synthesized, the registers whose next-state logic changed are found
-# against the start's netlist, and the gates that they need go into the routed start with
-# every other cell locked. Fill, extraction, GDS and views follow as for a full layout.
-ECO_START := $(START_FLOW)/final.odb
-ECO_FILL_WINDOW ?= 1.0
-ECO_ENV := RESULTS=$(ECO_DIR) FLOW_SCRIPTS=flow
-run_eco = $(ECO_ENV) $(2) $(PNR) $(1) > $(ECO_DIR)/logs/$(notdir $(basename $(1)))$(3).log 2>&1 \
-  || { tail -30 $(ECO_DIR)/logs/$(notdir $(basename $(1)))$(3).log; exit 1; }
-
-# The project checks are run with the patched layout as their FLOW_DIR, and then take
-# none of the rules below, which would otherwise stand twice for some files.
-ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_DIR)))
-
-.PHONY: eco-patch eco-final eco-route-timing eco-gds
-eco-patch: $(ECO_DIR)/patch.tcl
-
-$(ECO_DIR)/patch.tcl: $(START_DIR)/synth/$(TOP).v $(SYNTH_DIR)/$(TOP).v eco/patch_cones.py
-	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	python3 eco/patch_cones.py --start $(START_DIR)/synth/$(TOP).v --changed $(SYNTH_DIR)/$(TOP).v \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --lib $(SLOW_LIBS) --tcl $@ --report $(ECO_DIR)/reports/patch.rpt \
-	  || { rm -f $@; exit 1; }
-
-$(ECO_DIR)/functional.odb: $(ECO_START) $(ECO_DIR)/patch.tcl \
-  $(call stamp,eco_functional,eco/functional.tcl flow/eco_route.tcl $(FLOW_SETTINGS))
-	$(call run_eco,eco/functional.tcl,ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_FILL_WINDOW=$(ECO_FILL_WINDOW))
-	grep -h '^functional' $(ECO_DIR)/logs/functional.log
-
-$(ECO_DIR)/fill.odb: $(ECO_DIR)/functional.odb $(call stamp,eco_fill,eco/fill.tcl $(FLOW_SETTINGS))
-	$(call run_eco,eco/fill.tcl)
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/fill.odb \
-  $(call stamp,eco_final,flow/final.tcl $(FLOW_SETTINGS))
-	$(call run_eco,flow/final.tcl)
-
-eco-final: $(ECO_DIR)/final.odb
-
-define eco_timing_rule
-$(ECO_DIR)/reports/route_$(1)_$(2).timing: $(ECO_DIR)/final.odb $(call stamp,eco_route_timing,flow/route_timing.tcl $(FLOW_SETTINGS) $(STAGE_TIMING))
-	$$(call run_eco,flow/route_timing.tcl,MODE=$(1) CORNER=$(2),_$(1)_$(2))
-	grep -h "setup WNS" $(ECO_DIR)/logs/route_timing_$(1)_$(2).log
-endef
-ECO_ROUTE_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_DIR)/reports/route_$(mode)_$(corner).timing))
-$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call eco_timing_rule,$(mode),$(corner)))))
-
-eco-route-timing: $(ECO_ROUTE_TIMING)
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
-	$(GDS_PYTHON) flow/merge_gds.py --def $(ECO_DIR)/final.def --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
-	  --empty fakeram --top $(TOP) --output $@ > $(ECO_DIR)/logs/gds.log 2>&1 \
-	  || { tail -30 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
-	tail -2 $(ECO_DIR)/logs/gds.log
-
-eco-gds: $(ECO_DIR)/final.gds eco-route-timing
-
-# slack at the nets that the patch drives anew, on the start and on the patched layout
-.PHONY: eco-patch-timing
-eco-patch-timing: $(ECO_DIR)/reports/patch_timing.txt
-
-$(ECO_DIR)/reports/patch_timing.txt: $(ECO_DIR)/final.odb $(START_FLOW)/final.odb eco/patch_timing.tcl
-	nets=$$(sed -n 's/^functional: \(.*\) taken from .*/\1/p' $(ECO_DIR)/logs/functional.log); \
-	[ -n "$$nets" ] || { echo "no patched nets in $(ECO_DIR)/logs/functional.log"; exit 1; }; \
-	rm -f $@.run; \
-	for layout in start:$(START_FLOW) patched:$(ECO_DIR); do \
-	  for mode in func shift; do for corner in slow fast; do \
-	    log=$(ECO_DIR)/logs/patch_timing_$${layout%%:*}_$${mode}_$$corner.log; \
-	    RESULTS=$${layout#*:} FLOW_SCRIPTS=flow MODE=$$mode CORNER=$$corner PATCH_NETS="$$nets" \
-	      $(PNR) eco/patch_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    grep '^patch timing' $$log | sed "s/^patch timing/$${layout%%:*}/" >> $@.run; \
-	  done; done; \
-	done
-	mv $@.run $@
-	cat $@
-
-# The project checks read the patched layout, and the floorplan, clock tree and scan
-# chains of the start, which the ECO leaves as they were.
-ECO_KEPT := taps.odb cts.odb scan_chains.txt
-
-$(addprefix $(ECO_DIR)/,$(ECO_KEPT)): $(START_FLOW)/final.odb
-	mkdir -p $(ECO_DIR) && ln -sfn $(abspath $(START_FLOW))/$(notdir $@) $@
-
-.PHONY: eco-checks
-eco-checks: $(ECO_DIR)/final.odb $(addprefix $(ECO_DIR)/,$(ECO_KEPT))
-	$(MAKE) --no-print-directory checks FLOW_DIR=$(ECO_DIR) LAYOUT_STAGE=final SCAN_NETLIST=$(ECO_DIR)/final.v
-endif
+	grep -h '^eco' $(START_DIR)/build.log | tail -3
 
 CHECK_DEF ?= $(FLOW_DIR)/detail_place.def
 
@@ -406,15 +316,26 @@ checks:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# hold buffers of the routed layout by region and by the pin that each chain serves
+.PHONY: hold-report
+hold-report: $(FLOW_DIR)/final.odb flow/hold_report.tcl
+	$(PNR) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_report.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/hold_report.log; exit 1; }
+	cat $(FLOW_DIR)/reports/hold_buffers.rpt
+
+# the checks on the routed layout, as sign-off runs them
+.PHONY: layout-checks
+layout-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory checks LAYOUT_STAGE=final SCAN_NETLIST=$(FLOW_DIR)/final.v
+
 # hand-off views
 # They are written from the final database. A trial on an earlier stage names it in
 # VIEWS_DB and passes VIEWS_EXTRACT_OPTIONS=-allow_connection_faults, and VIEWS_CLOCKS=ideal
 # before the tree. Its read back can fail on nets that have no wires yet.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
-VIEWS_DB ?= $(ECO_DIR)/final.odb
-VIEWS_GDS ?= $(ECO_DIR)/final.gds
-VIEWS_PIN_ORDER ?= $(START_FLOW)/pin_order.txt
+VIEWS_DB ?= $(FLOW_DIR)/final.odb
+VIEWS_GDS ?= $(FLOW_DIR)/final.gds
+VIEWS_PIN_ORDER ?= $(FLOW_DIR)/pin_order.txt
 VIEWS_CLOCKS ?= propagated
 VIEWS_EXTRACT_OPTIONS ?=
 VIEW_CORNERS := ss ff
@@ -491,7 +412,7 @@ SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_INPUTS = $(shell python3 -c 'import sys, tomllib; \
   print(" ".join(path for name in sys.argv[1:] for path in tomllib.load(open(name, "rb")).get("files", {}).values()))' \
   $(SIGNOFF_CONFIGS))
-SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(START_DIR) $(ECO_DIR) $(VIEWS_DIR) $(SIM_DIR) $(CHECKS_DIR) $(STAMP_DIR) $(SIGNOFF_LOGS)
+SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(START_DIR) $(VIEWS_DIR) $(SIM_DIR) $(CHECKS_DIR) $(STAMP_DIR) $(SIGNOFF_LOGS)
 
 # four jobs keep a whole run within the machine's memory
 SIGNOFF_JOBS ?= 4
@@ -505,7 +426,7 @@ signoff:
 
 signoff-locked:
 	rm -rf $(SIGNOFF_CLEAN)
-	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory synth gds views $(SIGNOFF_INPUTS) 2>&1; \
+	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory synth gds views release-1.0 $(SIGNOFF_INPUTS) 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rebuild.status; } | tee $(SIGNOFF_LOGS)/rebuild.log
 	for config in $(SIGNOFF_CONFIGS); do \
 	  log=$(SIGNOFF_LOGS)/$$(basename $$config .toml); \
@@ -515,7 +436,7 @@ signoff-locked:
 	    echo "not run, the rebuild failed" > $$log.log; echo 1 > $$log.status; \
 	  fi; \
 	done
-	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory eco-checks 2>&1; \
+	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory layout-checks 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/checks.status; } | tee $(SIGNOFF_LOGS)/checks.log
 	@status=0; open=0; \
 	echo; echo "sign-off summary"; \

@@ -25,7 +25,17 @@ export MAX_ROUTING_LAYER := M7
 
 # placement
 export PLACE_DENSITY := 0.62
+export NORTH_PORT_BUFFER := BUFx4_ASAP7_75t_R
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFHQN* SDFL*
+
+# spare cells for a metal-only fix, about 1% of the logic cells in clusters of twelve,
+# shared out over bins of the core by the logic placed in each
+export SPARE_SHARE := 0.01
+export SPARE_COLUMNS := 10
+export SPARE_ROWS := 6
+export SPARE_FLAVOUR := R
+# with the tie cell
+export SPARE_CLUSTER_CELLS := 13
 
 # scan
 export SCAN_CHAINS := 8

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage scan_stitch
+load_stage spares
 read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -12,8 +12,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set test_controls [get_ports {test_mode scan_en}]
 unset_case_analysis $test_controls
 
-# a buffer between every switching port and its logic
+# a buffer between every switching port and its logic, and the north port buffers
+# placed before global placement free again
 buffer_ports
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match north_buffer_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+    }
+}
 
 # electrical repair, then a first pass on setup
 estimate_parasitics -placement

@@ -7,6 +7,36 @@ save_stage final
 write_def $::env(RESULTS)/final.def
 write_verilog -remove_cells $::env(PHYSICAL_ONLY_CELLS) $::env(RESULTS)/final.v
 
+# spare cells by cluster, with their places; a cluster that lost a cell, or a spare whose
+# inputs left its tie net, stops the stage
+set report [open [report_file spares.rpt] w]
+puts $report [format "%-10s %-22s %-24s %9s %9s" cluster cell master x_um y_um]
+set clusters {}
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_\d+)_(.*)$} [$inst getName] -> cluster role]} continue
+    lassign [$inst getLocation] x y
+    puts $report [format "%-10s %-22s %-24s %9.3f %9.3f" $cluster $role [[$inst getMaster] getName] [um $x] [um $y]]
+    dict lappend clusters $cluster $inst
+    incr spares
+    if {![$inst isPlaced]} {
+        fail "spare [$inst getName] is not placed"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${cluster}_low")} {
+            fail "spare [$inst getName] pin [[$iterm getMTerm] getName] is not tied"
+        }
+    }
+}
+dict for {cluster members} $clusters {
+    if {[llength $members] != $::env(SPARE_CLUSTER_CELLS)} {
+        fail "spare cluster $cluster has [llength $members] cells"
+    }
+}
+puts $report "[dict size $clusters] clusters, $spares cells with their tie cells"
+close $report
+puts "final: spares [dict size $clusters] clusters, $spares cells"
+
 # one set of extraction rules serves both corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS)/final.spef

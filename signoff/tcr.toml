@@ -3,16 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tcr.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
-# release 1.1 is a functional ECO on the routed and filled layout of release 1.0, rebuilt
-# from that release's commit
+# release 1.2 is laid out anew from its RTL at the pins, pin order and outline of
+# release 1.0, which release 1.1 kept; that layout is rebuilt from its own commit
 [frozen]
 start = "build/release-1.0/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core_regs._0694_", "u_core_regs._1228_"]
-reason = "the patch replaces the two gates that drive the snapshot take (u_core_regs._0694_) and the next state of x_snap_ack (u_core_regs._1228_), since both must now wait for x_core_down; the new gates eco_1 and eco_0 drive their nets in their places"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
