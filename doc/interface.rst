@@ -276,13 +276,13 @@ Code 6 is never produced. In the table the direction is (x, y, z) = (s, t, r).
 Arithmetic
 ----------
 
-FP32 is IEEE 754 single precision. Every rounding in the block is toward zero. No
-step produces a denormal: a result whose biased exponent would be 0 or less becomes
-a zero with the sign that the exact result has. A value whose biased exponent would
-be 255 or more becomes an infinity of that sign. The only NaN that the block produces
-is 0x7FC00000. The magnitude of an FP32 value means its bits 30:0 read as an
-unsigned integer, which orders every non-NaN value by size. A value with exponent
-field 0 is a zero.
+FP32 is IEEE 754 single precision. Every rounding in the block is toward zero, except
+the last step of the reciprocal, which rounds to nearest. No step produces a denormal:
+a result whose biased exponent would be 0 or less becomes a zero with the sign that
+the exact result has. A value whose biased exponent would be 255 or more becomes an
+infinity of that sign. The only NaN that the block produces is 0x7FC00000. The
+magnitude of an FP32 value means its bits 30:0 read as an unsigned integer, which
+orders every non-NaN value by size. A value with exponent field 0 is a zero.
 
 Plane evaluation
 ~~~~~~~~~~~~~~~~
@@ -304,20 +304,38 @@ Reciprocal
 ~~~~~~~~~~
 
 ``rcp(x)`` of an FP32 value x is defined bit by bit. A zero gives an infinity and an
-infinity gives a zero, with the sign of x. Otherwise let e be the exponent field, f
-the fraction field and M = 2^23 + f. The table entry is
+infinity gives a zero, with the sign of x. A NaN never reaches the reciprocal, and an
+exponent field of 255 is taken as an infinity. Otherwise let e be the exponent field,
+f the fraction field and M = 2^23 + f. A table lookup and a Newton-Raphson step give
+the estimate R:
 
     T = floor(2^21 / (513 + 2 i)), where i = f[22:15]
 
-and the block computes P = M T, D = 2^36 - P, D' = floor(D / 2^11),
-R = floor(T D' / 2^12). R is below 2^24. If R >= 2^23, the fraction is R[22:0] and
-the biased exponent is 253 - e. Otherwise the fraction is R[21:0] followed by one
-zero bit and the biased exponent is 252 - e. A biased exponent of 0 or less gives a
-zero with the sign of x. The sign of the result is that of x. T lies from 2050 to 4088, and the relative
-error of the result is below 2^-17. The Newton-Raphson step approaches 1/x from below
-and truncates, so ``rcp(1.0)`` is 0x3F7FFFC0 and a projective quad with q = 1 does not
-return s and t unchanged. A NaN never reaches the reciprocal; an exponent field of
-255 is taken as an infinity.
+    D' = floor((2^36 - M T) / 2^11)
+
+    R = floor(T D' / 2^12)
+
+A second step from the residual E refines R, and the result is rounded to nearest:
+
+    E = 2^47 - M R
+
+    K = floor(R floor(E / 2^12) / 2^31)
+
+    A = 16 R + K
+
+    N = floor((A + 8) / 16)
+
+T lies from 2050 to 4088 and R is below 2^24. E lies from 0 to 2^30 - 1, so it equals
+the low 30 bits of -M R. K is below 2^11, and N lies from 2^23 to 2^24. If N = 2^24,
+which happens only for f = 0, the fraction is 0 and the biased exponent is 254 - e.
+Otherwise the fraction is N[22:0] and the biased exponent is 253 - e. A biased
+exponent of 0 or less gives a zero with the sign of x. The sign of the result is that
+of x.
+
+For every finite nonzero x whose reciprocal is a normal number, the result is one of
+the two FP32 values nearest 1/x. A power of two gives its reciprocal exactly, so
+``rcp(1.0)`` is 1.0 (0x3F800000) and a projective quad with q = 1 returns s and t
+unchanged.
 
 Multiplication
 ~~~~~~~~~~~~~~

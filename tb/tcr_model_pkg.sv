@@ -157,17 +157,21 @@ package tcr_model_pkg;
     longint unsigned product;
     longint unsigned difference;
     longint unsigned estimate;
+    longint unsigned residual;
+    longint unsigned correction;
+    longint unsigned refined;
+    longint unsigned rounded;
     logic [22:0] fraction;
 
     sign = value[31];
     if (fp_is_zero(value)) begin
       return {sign, 8'hFF, 23'd0};
     end
-    if (fp_is_inf(value)) begin
+    if (fp_is_nonfinite(value)) begin
       return {sign, 31'd0};
     end
 
-    // a NaN operand takes the general path, which flushes it to zero
+    // first step from the table
     exponent = int'(value[30:23]);
     index = int'(value[22:15]);
     significand = 64'h800000 | 64'(value[22:0]);
@@ -176,12 +180,18 @@ package tcr_model_pkg;
     difference = (64'd1 << 36) - product;
     estimate = (table_value * (difference >> 11)) >> 12;
 
-    if (estimate[23]) begin
-      fraction = estimate[22:0];
-      biased = 253 - exponent;
+    // second step from the residual, rounded to nearest
+    residual = (64'd1 << 47) - significand * estimate;
+    correction = (estimate * (residual >> 12)) >> 31;
+    refined = 16 * estimate + correction;
+    rounded = (refined + 8) >> 4;
+
+    if (rounded[24]) begin
+      fraction = 23'd0;
+      biased = 254 - exponent;
     end else begin
-      fraction = {estimate[21:0], 1'b0};
-      biased = 252 - exponent;
+      fraction = rounded[22:0];
+      biased = 253 - exponent;
     end
     if (biased <= 0) begin
       return {sign, 31'd0};

@@ -2,6 +2,8 @@
 # Writes tests/cases/tcr_model_vectors.svh, the expected values of the model check, from
 # the Arithmetic section of the Andradite-TCR interface specification. Results are formed
 # from exact fractions and truncated, rather than by the bit steps that the model uses.
+# The reciprocal is the exception: it follows its bit steps, and each result is then held
+# to the exact quotient.
 
 import random
 import sys
@@ -83,27 +85,44 @@ def rcp(value):
     sign = sign_of(value)
     if is_zero(value):
         return (sign << 31) | 0x7F800000
-    if is_inf(value):
+    if exponent_field(value) == 255:
         return sign << 31
-    assert not is_nan(value)
     exponent = exponent_field(value)
     fraction = value & 0x7FFFFF
+    significand = 0x800000 | fraction
     table = (1 << 21) // (513 + 2 * (fraction >> 15))
-    assert 2048 <= table <= 4095
-    difference = (1 << 36) - (0x800000 | fraction) * table
-    result = (table * (difference >> 11)) >> 12
-    assert result < 1 << 24
-    if result >= 1 << 23:
-        fraction_out = result & 0x7FFFFF
-        biased = 253 - exponent
+    assert 2050 <= table <= 4088
+    difference = (1 << 36) - significand * table
+    estimate = (table * (difference >> 11)) >> 12
+    assert estimate < 1 << 24
+    residual = (1 << 47) - significand * estimate
+    assert 0 <= residual < 1 << 30
+    assert residual == -(significand * estimate) % (1 << 30)
+    correction = (estimate * (residual >> 12)) >> 31
+    assert correction < 1 << 11
+    rounded = (16 * estimate + correction + 8) >> 4
+    assert 1 << 23 <= rounded <= 1 << 24
+    if rounded == 1 << 24:
+        assert fraction == 0
+        fraction_out = 0
+        biased = 254 - exponent
     else:
-        fraction_out = (result & 0x3FFFFF) << 1
-        biased = 252 - exponent
-    if biased <= 0:
-        return sign << 31
-    out = (sign << 31) | (biased << 23) | fraction_out
-    error = abs(exact(out & 0x7FFFFFFF) * exact(value & 0x7FFFFFFF) - 1)
-    assert error < Fraction(1, 1 << 17), hex(value)
+        fraction_out = rounded & 0x7FFFFF
+        biased = 253 - exponent
+    out = sign << 31
+    if biased > 0:
+        out |= (biased << 23) | fraction_out
+
+    # the result is one of the two FP32 values nearest the exact quotient, and exact where
+    # that is representable
+    quotient = 1 / abs(exact(value))
+    below = encode(0, quotient)
+    if quotient < Fraction(1, 1 << 126):
+        assert out == sign << 31, hex(value)
+    elif exact(below) == quotient:
+        assert out == (sign << 31) | below, hex(value)
+    else:
+        assert out in ((sign << 31) | below, (sign << 31) | (below + 1)), hex(value)
     return out
 
 
@@ -327,24 +346,32 @@ def case_rcp(name, value, want=None):
     emit("rcp", name, (32, value), (32, result))
 
 
-case_rcp("rcp one", 0x3F800000, 0x3F7FFFC0)
-case_rcp("rcp two", 0x40000000, 0x3EFFFFC0)
-case_rcp("rcp minus one", 0xBF800000, 0xBF7FFFC0)
-case_rcp("rcp near two upper branch", 0x3FFFFFF0)
-case_rcp("rcp near two lower branch", 0x3FFFFFFF)
-case_rcp("rcp lower branch first", 0x3FFFFFF1)
+case_rcp("rcp one", 0x3F800000, 0x3F800000)
+case_rcp("rcp two", 0x40000000, 0x3F000000)
+case_rcp("rcp half", 0x3F000000, 0x40000000)
+case_rcp("rcp minus one", 0xBF800000, 0xBF800000)
+case_rcp("rcp eighth", 0x3E000000, 0x41000000)
+case_rcp("rcp 2^5", 0x42000000, 0x3D000000)
+case_rcp("rcp minus 2^-20", 0xB5800000, 0xC9800000)
+case_rcp("rcp just above one", 0x3F800001)
+case_rcp("rcp largest fraction", 0x3FFFFFFF)
+case_rcp("rcp near two", 0x3FFFFFF0)
 case_rcp("rcp table step", 0x3F808000)
 case_rcp("rcp three", 0x40400000)
-case_rcp("rcp exponent 1", 0x00800000)
-case_rcp("rcp exponent 252 upper", 0x7E000000, 0x00FFFFC0)
-case_rcp("rcp exponent 252 lower", 0x7E7FFFFF, 0x00000000)
-case_rcp("rcp exponent 253", 0x7E800000, 0x00000000)
+case_rcp("rcp exponent 1", 0x00800000, 0x7E800000)
+case_rcp("rcp exponent 1 largest", 0x00FFFFFF)
+case_rcp("rcp exponent 252 upper", 0x7E000000, 0x01000000)
+case_rcp("rcp exponent 252 lower", 0x7E7FFFFF)
+case_rcp("rcp exponent 253", 0x7E800000, 0x00800000)
+case_rcp("rcp exponent 253 with fraction", 0x7E800001, 0x00000000)
+case_rcp("rcp exponent 253 negative", 0xFEFFFFFF, 0x80000000)
 case_rcp("rcp exponent 254 negative", 0xFF000000, 0x80000000)
 case_rcp("rcp zero", 0x00000000, 0x7F800000)
 case_rcp("rcp minus zero", 0x80000000, 0xFF800000)
 case_rcp("rcp zero with fraction", 0x00000001, 0x7F800000)
 case_rcp("rcp infinity", 0x7F800000, 0x00000000)
 case_rcp("rcp minus infinity", 0xFF800000, 0x80000000)
+case_rcp("rcp exponent 255 with fraction", 0xFF800001, 0x80000000)
 
 # multiplication
 
@@ -528,9 +555,9 @@ case_quad("quad 2d infinite", request(), (entry(255, 1 << 30, 0, 0), along_y, no
 case_quad("quad cube on +z", request(tag=0x800, mode=2, quad_x=3, log2_width=9, log2_height=9),
           (entry(120, 0, unit, 0), entry(120, 0, 0, -unit), constant_one, nothing), want_replays=0)
 case_quad("quad cube spans +x", request(mode=2, log2_width=8, log2_height=8), (four_x, quarter, constant_one, nothing),
-          want_replays=2, want_lod=71)
+          want_replays=2, want_lod=72)
 case_quad("quad cube spans without seamless", request(mode=2, log2_width=8, log2_height=8),
-          (four_x, quarter, constant_one, nothing), seamless=0, want_replays=0, want_lod=39)
+          (four_x, quarter, constant_one, nothing), seamless=0, want_replays=0, want_lod=40)
 case_quad("quad replay zero component", request(mode=2, log2_width=4), (four_x, quarter, falling_r, nothing),
           want_replays=2, want_lod=24)
 case_quad("quad replay wrong sign", request(mode=2, log2_width=4, log2_height=8), (four_x, nothing, crossing_r, nothing),
@@ -543,6 +570,42 @@ case_quad("quad replay onto -x", request(mode=2, log2_width=5, log2_height=5),
 case_quad("quad replay mixed", request(mode=2, quad_y=1, log2_height=5, bias=0x40),
           (entry(127, 0, 3 * unit, 0), entry(127, 3 << 24, 0, -unit), entry(127, 0, 0, unit), nothing), offset=-3)
 case_quad("quad zero direction", request(mode=2), (nothing, nothing, nothing, nothing), want_replays=0, want_lod=127)
+
+
+# A projective quad whose q is a power of two returns s and t scaled exactly, and
+# unchanged for q = 1.
+
+def constant(value):
+    offset = 0x800000 | (value & 0x7FFFFF)
+    return entry(exponent_field(value) + 1, -offset if sign_of(value) else offset, 0, 0)
+
+
+def scaled(value, power):
+    sign = value & 0x80000000
+    if is_zero(value) or exponent_field(value) == 255:
+        return value
+    biased = exponent_field(value) + power
+    if biased >= 255:
+        return sign | 0x7F800000
+    if biased <= 0:
+        return sign
+    return sign | (biased << 23) | (value & 0x7FFFFF)
+
+
+for name, q, power in (("one", ONE, 0), ("two", 0x40000000, -1), ("half", 0x3F000000, 1),
+                       ("eighth", 0x3E000000, 3), ("2^5", 0x42000000, -5), ("minus one", 0xBF800000, 0)):
+    planes = (entry(127, 0x12345, 3 * unit + 77, -unit + 5), entry(131, -0x7654321, 12345, 0x7FFFFFF),
+              nothing, constant(q))
+    req = request(tag=0x51, mode=1, quad_x=9, quad_y=4, log2_width=7, log2_height=7)
+    case_quad(f"quad projective q {name}", req, planes)
+    result, _, _ = resolve_quad(req, *planes, 1, 0)
+    for pixel in range(4):
+        x, y = 18 + pixel % 2, 8 + pixel // 2
+        for plane_entry, low in ((planes[0], 0), (planes[1], 32)):
+            want = scaled(plane(plane_entry, x, y), power)
+            if sign_of(q):
+                want ^= 0x80000000
+            hand((result >> (67 * pixel + low)) & 0xFFFFFFFF, want, f"quad projective q {name}")
 
 # random cases
 
@@ -614,6 +677,14 @@ for index in range(60):
     entries = tuple(entry(127, generator.randint(-1 << 22, 1 << 22), generator.randint(-1 << 25, 1 << 25),
                           generator.randint(-1 << 25, 1 << 25)) for _ in range(4))
     case_quad(f"quad seam random {index}", req, entries, 1, 0)
+
+# reciprocals of operands near a power of two and at the ends of the exponent range
+for index in range(120):
+    fraction = generator.getrandbits(generator.randint(1, 8))
+    if index % 2:
+        fraction = 0x7FFFFF - fraction
+    exponent = generator.choice([1, 2, 126, 127, 128, 252, 253, 254, generator.randint(1, 254)])
+    case_rcp(f"rcp near a power of two {index}", (generator.getrandbits(1) << 31) | (exponent << 23) | fraction)
 
 text = ["// generated by tests/model/tcr_model_vectors.py, do not edit"]
 for kind, entries in cases.items():
