@@ -28,14 +28,15 @@ BENCH_TOP := $(call bench,bench["top"])
 BENCH_FILES := $(call bench," ".join(bench["files"]))
 BENCH_TIMESCALE := $(call bench,bench["timescale"])
 BENCH_TESTS := $(call bench," ".join(run.split()[0].split("=")[1] for run in bench["plusargs"]))
-bench_plusargs = $(call bench,next(run for run in bench["plusargs"] if run.split()[0] == "+test=$(1)"))
+# a run that no entry names first, such as the second of "+test=special,projective_exact", runs alone
+bench_plusargs = $(call bench,next((run for run in bench["plusargs"] if run.split()[0] == "+test=$(1)"), "+test=$(1)"))
 
 POPPY := poppy sim --threads $(SIM_THREADS) --seed 1 --timescale $(BENCH_TIMESCALE) --cache $(SIM_DIR)/cache
 
 # a log is kept only when its run passes, so that make runs a failed test again
 run_poppy = $(POPPY) $(1) > $@.run 2>&1 && mv $@.run $@ || { tail -30 $@.run; exit 1; }
 
-.PHONY: sim sim-latency model-check
+.PHONY: sim sim-latency sim-recip model-check
 sim: $(BENCH_TESTS:%=$(SIM_DIR)/bench_%.log)
 	grep -h FIGURE $^
 
@@ -58,6 +59,18 @@ $(SIM_DIR)/latency.log: $(RTL_FILES) $(LATENCY_FILES)
 	mkdir -p $(SIM_DIR)
 	$(call run_poppy,--top tcr_latency_tb $(RTL_FILES) $(LATENCY_FILES))
 	tail -5 $@
+
+# the reciprocal unit alone, against the model and exact division
+# RECIP_PLUSARGS=+corrupt_bit=N flips one bit of every result, to see each check fail.
+RECIP_FILES := tb/tcr_model_pkg.sv tests/recip/tcr_recip_tb.sv
+RECIP_PLUSARGS ?=
+
+sim-recip: $(SIM_DIR)/recip.log
+
+$(SIM_DIR)/recip.log: $(RTL_FILES) $(RECIP_FILES)
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top tcr_recip_tb $(RTL_FILES) $(RECIP_FILES) $(RECIP_PLUSARGS))
+	grep -E '^(latency|rcp_|RECIP)' $@
 
 # every testbench run again with a random extra edge in each synchronizer
 # A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL, and choose
