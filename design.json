@@ -41,7 +41,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=modes", "+test=cube", "+test=backpressure", "+test=stall_random", "+test=ordering", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=snapshot_reset", "+test=special", "+test=workload", "+test=random +seed=1"]
+    "plusargs": ["+test=modes", "+test=cube", "+test=backpressure", "+test=stall_random", "+test=ordering", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=snapshot_reset", "+test=special,projective_exact", "+test=workload", "+test=random +seed=1"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tcr_model_pkg.sv",

@@ -95,11 +95,13 @@ module tcr_tb;
   // run state
 
   string test_name = "modes";
+  string runs[$];
+  string current_run = "";
+  event run_started;
   int seed = 1;
   int errors = 0;
   int checks = 0;
   bit checks_on = 1'b0;
-  bit started = 1'b0;
 
   function automatic void fail(input string message);
     errors++;
@@ -360,7 +362,7 @@ module tcr_tb;
     match_b = item.either && result === item.result_b;
     checks++;
     if (!match_a && !match_b) begin
-      fail($sformatf("run %s quad %0d request %016h (mode %0d buffer %0d entry %0d)", test_name,
+      fail($sformatf("run %s quad %0d request %016h (mode %0d buffer %0d entry %0d)", current_run,
                      item.number, item.request, request_mode(item.request),
                      request_buffer(item.request), request_primitive(item.request)));
       if (errors <= 40) begin
@@ -392,6 +394,8 @@ module tcr_tb;
   bit held = 1'b0;
   int result_edges[$];
   bit record_results = 1'b0;
+  logic [287:0] kept_results[$];
+  bit keep_results = 1'b0;
 
   always @(posedge clk) begin
     clk_edges++;
@@ -422,6 +426,7 @@ module tcr_tb;
       if (res_valid === 1'b1 && res_ready) begin
         take_result(res_data);
         if (record_results) result_edges.push_back(int'(clk_edges));
+        if (keep_results) kept_results.push_back(res_data);
         if (!presetn) results_during_apb_reset++;
       end
       if (res_valid === 1'b1 && !res_ready) stall_cycles++;
@@ -1806,6 +1811,95 @@ module tcr_tb;
     read_counters("after clearing NONFINITE");
   endtask
 
+  // a coordinate divided by q = +-2^power exactly, with the flush to zero and infinity
+  function automatic logic [31:0] scaled_exactly(input logic [31:0] value, input int power, input logic negative);
+    logic sign;
+    int biased;
+    sign = value[31] ^ negative;
+    if (value[30:23] == 8'h00) return {sign, 31'h0};
+    if (value[30:23] == 8'hFF) return {sign, value[30:0]};
+    biased = int'(value[30:23]) - power;
+    if (biased >= 255) return {sign, 8'hFF, 23'h0};
+    if (biased <= 0) return {sign, 31'h0};
+    return {sign, 8'(biased), value[22:0]};
+  endfunction
+
+  // Projective quads whose q is a power of two. Each follows a 2D quad of the same planes
+  // and pixels, whose s and t it must return divided by q exactly, and unchanged for
+  // q = 1. Both quads are also checked against the model.
+  task automatic test_projective_exact();
+    logic [31:0] divisors [10] = '{32'h3F80_0000, 32'hBF80_0000, 32'h4000_0000, 32'h3F00_0000, 32'h3E00_0000,
+                                   32'h4200_0000, 32'hC100_0000, 32'h4080_0000, 32'h3580_0000, 32'h4980_0000};
+    int quads = 48;
+    logic [95:0] s;
+    logic [95:0] t;
+    logic [287:0] plain;
+    logic [287:0] divided;
+    logic [31:0] divisor;
+    logic [31:0] want;
+    int power;
+    int coordinates;
+    int inexact;
+    int unchanged;
+    int scaled;
+    int inexact_all;
+    int errors_before;
+
+    errors_before = errors;
+    foreach (divisors[index]) begin
+      for (int quad = 0; quad < quads; quad++) begin
+        s = random_entry();
+        t = random_entry();
+        add_case(s, t, '0, constant_entry(divisors[index]), 0, 6, 0);
+        add_case(s, t, '0, constant_entry(divisors[index]), 1, 6, 0);
+        cases[cases.size() - 1].quad_x = cases[cases.size() - 2].quad_x;
+        cases[cases.size() - 1].quad_y = cases[cases.size() - 2].quad_y;
+      end
+    end
+    kept_results.delete();
+    keep_results = 1'b1;
+    run_cases();
+    keep_results = 1'b0;
+    check(kept_results.size() == 2 * quads * 10,
+          $sformatf("projective_exact: %0d results for %0d quads", kept_results.size(), 2 * quads * 10));
+
+    unchanged = 0;
+    scaled = 0;
+    inexact_all = 0;
+    foreach (divisors[index]) begin
+      divisor = divisors[index];
+      power = int'(divisor[30:23]) - 127;
+      coordinates = 0;
+      inexact = 0;
+      for (int quad = 0; quad < quads && 2 * (index * quads + quad) + 1 < kept_results.size(); quad++) begin
+        plain = kept_results[2 * (index * quads + quad)];
+        divided = kept_results[2 * (index * quads + quad) + 1];
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          for (int part = 0; part < 2; part++) begin
+            want = scaled_exactly(plain[67 * pixel + 32 * part +: 32], power, divisor[31]);
+            coordinates++;
+            checks++;
+            if (divided[67 * pixel + 32 * part +: 32] !== want) begin
+              inexact++;
+              fail($sformatf("projective_exact: q %08h quad %0d pixel %0d %s: 2D %08h, projective %08h, expected %08h",
+                             divisor, quad, pixel, part == 0 ? "s" : "t", plain[67 * pixel + 32 * part +: 32],
+                             divided[67 * pixel + 32 * part +: 32], want));
+            end
+          end
+          check(divided[67 * pixel + 64 +: 3] == 3'd7, "projective_exact: face of a projective pixel is not 7");
+        end
+      end
+      if (divisor == 32'h3F80_0000) unchanged += coordinates - inexact;
+      else scaled += coordinates - inexact;
+      inexact_all += inexact;
+      $display("note: q = %08h, %0d coordinates, %0d not divided exactly", divisor, coordinates, inexact);
+    end
+    $display("note: %0d coordinates unchanged by q = 1, %0d divided exactly by another power of two", unchanged,
+             scaled);
+    $display("note: projective_exact found %0d errors, %0d of them coordinates not divided exactly",
+             errors - errors_before, inexact_all);
+  endtask
+
   // Sustained rate. Tile A in buffer 0 never spans faces and tile B in buffer 1 is
   // made of spanning quads. Setup streams one tile while the other resolves.
 
@@ -1998,9 +2092,21 @@ module tcr_tb;
   end
 
   initial begin
+    string name;
     void'($value$plusargs("test=%s", test_name));
+    name = "";
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        runs.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_name.substr(index, index)};
+      end
+    end
+
+    // the seed follows the first run's name, so that a run keeps its stimulus when others follow it
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    for (int index = 0; index < test_name.len(); index++) seed = seed * 31 + test_name[index];
+    for (int index = 0; index < runs[0].len(); index++) seed = seed * 31 + runs[0][index];
     void'($urandom(seed));
     for (int bank = 0; bank < 8; bank++) begin
       for (int buffer = 0; buffer < 2; buffer++) begin
@@ -2012,108 +2118,155 @@ module tcr_tb;
     end
     $display("run %s, clk period %0d ps", test_name, period_ps);
     start();
-    started = 1'b1;
-    if (!(test_name inside {"modes", "cube", "backpressure", "stall_random", "ordering", "core_reset", "apb_reset",
-                            "apb", "snapshot_reset", "special", "workload", "random"})) begin
-      fail($sformatf("unknown run %s", test_name));
-      finish();
+    foreach (runs[index]) begin
+      if (!(runs[index] inside {"modes", "cube", "backpressure", "stall_random", "ordering", "core_reset", "apb_reset",
+                                "apb", "snapshot_reset", "special", "projective_exact", "workload", "random"})) begin
+        fail($sformatf("unknown run %s", runs[index]));
+        finish();
+      end
     end
+    current_run = runs.pop_front();
+    -> run_started;
   end
+
+  // the next of the runs that +test names, separated by commas, or the end
+  task automatic end_run();
+    if (runs.size() == 0) begin
+      finish();
+    end else begin
+      current_run = runs.pop_front();
+      -> run_started;
+    end
+  endtask
 
   // one process a run, to keep each one's compiled code apart
   initial begin
-    wait (started);
-    if (test_name == "modes") begin
-      test_modes();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "modes") begin
+        test_modes();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "cube") begin
-      test_cube();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "cube") begin
+        test_cube();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "backpressure") begin
+        test_backpressure();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "stall_random") begin
-      test_stall_random();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "stall_random") begin
+        test_stall_random();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "ordering") begin
-      test_ordering();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "ordering") begin
+        test_ordering();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "core_reset") begin
+        test_core_reset();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "apb_reset") begin
-      test_apb_reset();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "apb_reset") begin
+        test_apb_reset();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "apb") begin
-      test_apb();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "apb") begin
+        test_apb();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "snapshot_reset") begin
-      test_snapshot_reset();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "snapshot_reset") begin
+        test_snapshot_reset();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "special") begin
-      test_special();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "special") begin
+        test_special();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "workload") begin
-      test_workload();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "projective_exact") begin
+        test_projective_exact();
+        end_run();
+      end
     end
   end
 
   initial begin
-    wait (started);
-    if (test_name == "random") begin
-      test_random();
-      finish();
+    forever begin
+      @(run_started);
+      if (current_run == "workload") begin
+        test_workload();
+        end_run();
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(run_started);
+      if (current_run == "random") begin
+        test_random();
+        end_run();
+      end
     end
   end
 
