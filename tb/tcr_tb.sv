@@ -1605,6 +1605,122 @@ module tcr_tb;
     read_counters("end of the snapshot reset run");
   endtask
 
+  // ERR writes that a core reset overlaps, swept as the snapshot reads above. They follow
+  // the reads in run snapshot_reset because sign-off's testbench takes at most twelve
+  // runs. Each write clears the flags that the traffic before it set, and a read before
+  // the write shows that no clear from an earlier round reached them.
+
+  int err_in_reset = 0;
+  int err_without_error = 0;
+  int err_before_reset = 0;
+  int err_latest_edge = 0;
+  real err_latest_ns = 0.0;
+
+  // rst_n falls offset_ns after the setup phase of the write begins and stays low for
+  // length_ns
+  task automatic err_over_reset(input real offset_ns, input real length_ns);
+    logic [31:0] unused;
+    bit error;
+    bit done;
+    realtime start;
+    realtime begun;
+    realtime fall;
+    realtime finished;
+    int edges;
+
+    expect_read(ADDR_ERR, {30'h0, seen_nonfinite, seen_reserved}, 1'b0, "ERR before the write");
+    check(seen_reserved, "bench: no ERR flag set before the write");
+
+    @(posedge pclk);
+    start = $realtime;
+    fork
+      begin
+        apb_access(1'b1, ADDR_ERR, 32'h3, 4'hF, unused, error, done);
+        finished = $realtime;
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        begun = $realtime;
+      end
+      begin
+        #(10.0 + offset_ns);
+        rst_n = 1'b0;
+        fall = $realtime;
+        #(length_ns);
+        rst_n = 1'b1;
+      end
+    join
+
+    // rising pclk edges after the fall, up to the one that ends the write
+    edges = int'((finished - start) / 10.0) - int'($floor((fall - start) / 10.0));
+    check(done, "ERR write over a core reset abandoned");
+    if (fall < begun) begin
+      check(error, $sformatf("ERR write begun %.2f ns after rst_n fell ended without an error", begun - fall));
+    end else if (fall < finished) begin
+      if (error) begin
+        err_in_reset++;
+      end else begin
+        err_without_error++;
+        if (edges > err_latest_edge) err_latest_edge = edges;
+        if (finished - fall > err_latest_ns) err_latest_ns = finished - fall;
+      end
+      check(error, $sformatf("err_in_reset: ERR write with rst_n low %.2f ns after it began, for %.2f ns, ended without an error %.2f ns after the fall",
+                             fall - begun, length_ns, finished - fall));
+    end else begin
+      err_before_reset++;
+      check(!error, "ERR write done before the core reset ended with an error");
+    end
+
+    wait_request_ready();
+    wait_core_running();
+  endtask
+
+  // CTRL writes over a core reset; the core takes the value after the reset in every case
+  task automatic ctrl_over_reset(input real offset_ns, input real length_ns);
+    logic [31:0] written;
+    written = {16'h0, 8'($urandom), 7'h0, 1'($urandom)};
+    @(posedge pclk);
+    fork
+      write_ctrl(written, 4'hF);
+      begin
+        #(10.0 + offset_ns);
+        rst_n = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+      end
+    join
+    wait_request_ready();
+    wait_core_running();
+    expect_read(ADDR_CTRL, written, 1'b0, "CTRL written over a core reset");
+  endtask
+
+  task automatic writes_over_reset();
+    real short_lengths [8] = '{0.2, 0.9, 2.6, 5.3, 8.8, 12.4, 16.1, 19.3};
+    real long_lengths [4] = '{20.5, 27.0, 41.0, 66.0};
+    int round;
+    round = 0;
+    for (int step = 0; step < 220; step++) begin
+      snapshot_traffic();
+      err_over_reset(-6.0 + 0.37 * step, short_lengths[round % 8]);
+      round++;
+    end
+    for (int step = 0; step < 64; step++) begin
+      snapshot_traffic();
+      err_over_reset(-6.0 + 1.27 * step, long_lengths[round % 4]);
+      round++;
+    end
+    $display("note: %0d ERR writes and core resets: %0d in reset, %0d without an error (latest %.2f ns, pclk edge %0d after the fall), %0d done before the fall",
+             round, err_in_reset, err_without_error, err_latest_ns, err_latest_edge, err_before_reset);
+    check(err_in_reset > 0 && err_before_reset > 0, "bench: the writes did not reach every outcome");
+
+    for (int step = 0; step < 64; step++) begin
+      snapshot_traffic();
+      ctrl_over_reset(-6.0 + 1.27 * step, step % 2 == 1 ? long_lengths[(step / 2) % 4] : short_lengths[(step / 2) % 8]);
+    end
+    snapshot_traffic();
+    read_counters("end of the write sweep");
+  endtask
+
   // special values; each case writes its planes to banks 0 to 3 of one entry
   typedef struct {
     logic [95:0] s;
@@ -2084,7 +2200,7 @@ module tcr_tb;
   // watchdog
   initial begin
     int limit_us;
-    if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 150;
+    if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 250;
     #(limit_us * 1000.0);
     $display("ERROR watchdog: run %s still going after %0d us", test_name, limit_us);
     errors++;
@@ -2225,6 +2341,7 @@ module tcr_tb;
       @(run_started);
       if (current_run == "snapshot_reset") begin
         test_snapshot_reset();
+        writes_over_reset();
         end_run();
       end
     end
