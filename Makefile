@@ -201,7 +201,7 @@ prove-mutant20:
 	tests/formal/mutant20.sh
 
 # The crossing checker runs against changed copies of the RTL in build/crossings, and
-# each copy passes only when the assertions named for it fail.
+# each copy passes only when the assertions or testbench checks named for it fail.
 CROSSING_MUTANTS ?=
 
 .PHONY: sim-crossing-mutants

@@ -6,7 +6,8 @@ worked concrete cases through it and reported only faults that they could show,
 R1 to R11. A second review of the plan as fixed found S1 to S3. Every fix below is in
 the plan, the interface specification or the microarchitecture. F1 is a clock-crossing
 fault of release 1.0 that a stimulus outside the testbench showed, fixed in the RTL
-after that release and in the layout of release 1.1 by a functional ECO.
+after that release and in the layout of release 1.1 by a functional ECO. F2 is a
+difference between release 1.1 and its specification, settled by restating the rule.
 
 Tests named +test=NAME are runs of the top-level testbench, and every one of them
 checks each result against the reference model. The model's own self-check runs
@@ -194,6 +195,40 @@ the fixed read latency. The last column gives the outcome of that test or run at
      - passes from commit 11ec232, and in release 1.1 (commit 4c2ce36, ECO run eco-1).
        The release 1.0 RTL returns a copy taken after the reset in 20 reads, 26 with
        the synchronizer option.
+   * - F2
+     - low
+     - ``rst_n`` falls while an ``ERR`` write is in progress, less than about 33 ns
+       before it ends. The core took the clear before its logic reset asserted, and
+       the APB side sees the acknowledge (``x_cfg_ack``) at an earlier ``pclk`` edge
+       than the reset report (``x_core_down``), or had seen it before the fall. The
+       write ends without an error, where the specification asked for the in-reset
+       outcome (error, no effect).
+     - The rule is restated, and the RTL of release 1.1 is kept. A write to ``ERR`` or
+       ``CTRL`` that overlaps the fall of ``rst_n`` completes as if it had started in
+       reset, or without an error by the fifth rising ``pclk`` edge after the fall if
+       its setup phase began before the fall (interface specification, section APB
+       registers). The outcomes differ only in ``apb_pslverr``, since the reset clears
+       ``ERR`` in both, and are equal for ``CTRL``. No APB side that learns of the
+       reset through a synchronizer meets the old rule: a fall in the last three
+       ``pclk`` periods or so of a write is seen only after ``apb_pready`` has been
+       set, however many wait states come before, and an RTL change would need a
+       further ECO of the layout. The bound: ``x_core_down`` rises at most four ``clk``
+       edges (3.6 ns) after the fall, so the APB side samples it at the first or second
+       ``pclk`` edge and sees it at the next, or one later with the synchronizer's extra
+       edge. A write whose acknowledge is seen first ends at the latest one edge after
+       that, the fourth or the fifth.
+     - +test=snapshot_reset, after its reads: 284 ``ERR`` writes with ``rst_n``
+       falling as for the reads, then 64 ``CTRL`` writes over resets, each used by the
+       next requests. Check ``err_in_reset``. It fails in every run of ``make
+       sim-crossing-mutants`` on two changed copies of the APB side: one that ends
+       such a write only after the reset report, with the clear taken after the reset
+       (``err_done_after_report``, up to the twelfth edge), and one that drops the
+       error of a write that the report ends (``err_error_dropped``).
+     - passes with the restated rule: 132 writes in reset, 112 without an error (the
+       latest at the fourth edge, 32.7 ns after the fall), 18 done before the fall;
+       with the synchronizer option 139, 116 (fifth edge, 40.9 ns) and 7. Under the
+       old rule the check failed in those 112 writes on commit 99c1e03, every one
+       with the fall less than 32.8 ns before the end.
 
 Surviving mutants
 -----------------

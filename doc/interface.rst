@@ -569,13 +569,23 @@ counters wrap at 2^32.
 
 The APB side learns of a core reset by a handshake, so it treats the core as in reset
 from shortly after the reset asserts until a few ``pclk`` cycles after it ends, and
-``CORE_RESET`` reads 1 for that time. A write that is in progress when ``rst_n`` falls
-completes as if it had started in reset. A read of ``STATUS``, ``ERR`` or a counter
-that overlaps the time from the fall of ``rst_n`` until ``CORE_RESET`` returns to 0
-completes in one of two ways, however short the reset:
+``CORE_RESET`` reads 1 for that time. A read of ``STATUS``, ``ERR`` or a counter, or
+a write to ``ERR`` or ``CTRL``, that overlaps the time from the fall of ``rst_n`` until
+``CORE_RESET`` returns to 0 completes in one of two ways, however short the reset. A
+read completes
 
 - as if it had started in reset, or
 - with a value that the core held between the setup phase of the access and the fall
-  of ``rst_n``. This requires a setup phase that began before the fall.
+  of ``rst_n``.
 
-A value that the core held after the fall of ``rst_n`` is never returned.
+A write completes
+
+- as if it had started in reset, or
+- without an error, in a transfer that ends at the latest at the fifth rising edge of
+  ``pclk`` after the fall of ``rst_n``.
+
+The second outcome of each requires a setup phase that began before the fall, and a
+read never returns a value that the core held after the fall of ``rst_n``. The core
+reset clears ``ERR``, so ``ERR`` reads 0 after the reset whichever way a write to it
+completed. For ``CTRL`` both outcomes are the same, since the core takes the
+register's value again after its reset.

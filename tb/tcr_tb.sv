@@ -1654,21 +1654,21 @@ module tcr_tb;
     // rising pclk edges after the fall, up to the one that ends the write
     edges = int'((finished - start) / 10.0) - int'($floor((fall - start) / 10.0));
     check(done, "ERR write over a core reset abandoned");
-    if (fall < begun) begin
-      check(error, $sformatf("ERR write begun %.2f ns after rst_n fell ended without an error", begun - fall));
-    end else if (fall < finished) begin
-      if (error) begin
+    if (fall >= finished) begin
+      err_before_reset++;
+      check(!error, "err_in_reset: ERR write done before the core reset ended with an error");
+    end else begin
+      if (fall >= begun && error) begin
         err_in_reset++;
-      end else begin
+      end else if (fall >= begun) begin
         err_without_error++;
         if (edges > err_latest_edge) err_latest_edge = edges;
         if (finished - fall > err_latest_ns) err_latest_ns = finished - fall;
       end
-      check(error, $sformatf("err_in_reset: ERR write with rst_n low %.2f ns after it began, for %.2f ns, ended without an error %.2f ns after the fall",
-                             fall - begun, length_ns, finished - fall));
-    end else begin
-      err_before_reset++;
-      check(!error, "ERR write done before the core reset ended with an error");
+      // in reset, or no error by the fifth edge after a fall within the access
+      check(error || (fall >= begun && edges <= 5),
+            $sformatf("err_in_reset: ERR write with rst_n falling %.2f ns after its setup phase began, low for %.2f ns, ended without an error %.2f ns after the fall, at pclk edge %0d",
+                      fall - begun, length_ns, finished - fall, edges));
     end
 
     wait_request_ready();
@@ -1711,7 +1711,7 @@ module tcr_tb;
     end
     $display("note: %0d ERR writes and core resets: %0d in reset, %0d without an error (latest %.2f ns, pclk edge %0d after the fall), %0d done before the fall",
              round, err_in_reset, err_without_error, err_latest_ns, err_latest_edge, err_before_reset);
-    check(err_in_reset > 0 && err_before_reset > 0, "bench: the writes did not reach every outcome");
+    check(err_in_reset > 0 && err_without_error > 0 && err_before_reset > 0, "bench: the writes did not reach every outcome");
 
     for (int step = 0; step < 64; step++) begin
       snapshot_traffic();

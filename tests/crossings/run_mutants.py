@@ -53,7 +53,10 @@ def run(name, mutant, rtl_files, out):
     runs_by_label = collections.Counter()
     caught = []
     for log in logs:
-        labels = set(MESSAGE.findall(log.read_text()))
+        text = log.read_text()
+        labels = set(MESSAGE.findall(text))
+        # a testbench check named in the table counts like an assertion
+        labels.update(label for label in mutant["caught_by"] if f": {label}: " in text)
         if labels:
             caught.append(log.stem)
             runs_by_label.update(labels)
