@@ -269,31 +269,12 @@ design-report:
 	done; \
 	exit $$status
 
-# The platform's DRC deck on the windows that no recorded draw of sign-off's sampled DRC
-# checked (tests/cases/drc_windows.txt, which flow/drc_drawn.py writes from the record of
-# draws tests/cases/drc_draws.txt). A marker fails unless
-# its rule also has markers in the windows that sign-off drew and does not judge (its
-# violations.txt).
-DRC_REFERENCE ?= $(BUILD)/signoff/tcr/drc/violations.txt
-DRC_WINDOWS_LIST ?= tests/cases/drc_windows.txt
-DRC_WINDOWS_OPTIONS ?=
-
-.PHONY: drc-windows
-drc-windows:
-	@test -f $(FLOW_DIR)/final.gds -a -f $(FLOW_DIR)/final.def -a -f $(firstword $(DRC_REFERENCE)) \
-	  || { echo "drc windows: FAIL, no $(FLOW_DIR)/final.gds, $(FLOW_DIR)/final.def or $(DRC_REFERENCE)"; exit 1; }
-	@mkdir -p $(CHECKS_DIR)/drc_windows
-	@$(GDS_PYTHON) flow/drc_windows.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def \
-	  --lef $(MACRO_LEFS) --deck $(PLATFORM_DIR)/drc/asap7.lydrc --reference $(DRC_REFERENCE) \
-	  --windows $(DRC_WINDOWS_LIST) --work $(CHECKS_DIR)/drc_windows --jobs 8 $(DRC_WINDOWS_OPTIONS)
-
 # all checks that apply to what is built, then the count of items
 CHECK_TARGETS := xprop \
   $(if $(wildcard tb/tcr_latency_tb.sv),sim-latency) \
   $(if $(wildcard $(FLOW_DIR)/taps.odb),design-report) \
   $(if $(and $(LAYOUT_STAGE),$(wildcard $(SCAN_CHAIN_LIST))),scan-sim) \
-  $(if $(wildcard $(FLOW_DIR)/cts.odb),clock-report) \
-  drc-windows
+  $(if $(wildcard $(FLOW_DIR)/cts.odb),clock-report)
 
 checks:
 	@mkdir -p $(CHECKS_DIR)

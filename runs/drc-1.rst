@@ -219,6 +219,12 @@ Its own tests: with two M5 bars 5 nm apart drawn into window (1, 1)
 M5.W.5 and exited 2 through make; a list that names window (23, 0), outside the grid,
 stops it.
 
+.. note::
+
+   This window check was later removed as a copy of a sign-off check, so its results
+   no longer stand for the windows that it ran on. The windows that no draw of
+   sign-off has checked are listed in run drc-2 and run release-1.1.
+
 Not done
 --------
 

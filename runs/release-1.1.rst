@@ -112,6 +112,38 @@ this run's own draw shows and sign-off does not judge:
 The longest window, (9, 10), took 38 minutes, on its second clip with the 30 um reach
 of the latch-up rule.
 
+That DRC of windows was the project's own copy of sign-off's DRC check and has since
+been removed, so its 113 items no longer count as checks of those windows. The DRC of
+release 1.1 stands as follows.
+
+DRC of the release layout
+-------------------------
+
+315 of the 345 windows were checked by sign-off's recorded draws, and 30 were never
+checked by any of them. The forty seeded draws of runs drc-1 and drc-2 on the same
+layout, recorded in ``runs/drc_draws.txt``, covered the 315, all with no judged
+marker. This run's own draw of 69 windows is not in the record. No recorded draw
+checked these windows (column from the west, row from the south, 9.9 by 9.54 um
+each):
+
+.. list-table:: DRC windows of the 1.1 layout that no recorded draw of sign-off checked
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Share under macros
+     - Windows
+   * - 90% or more (12)
+     - (4, 1), (5, 1), (8, 1), (5, 2), (1, 3), (4, 12), (9, 12), (12, 12), (13, 12),
+       (1, 13), (8, 13), (13, 13)
+   * - 10% to 90% (10)
+     - (0, 0), (9, 0), (13, 0), (0, 2), (16, 2), (3, 11), (16, 13), (12, 14), (13, 14),
+       (16, 14)
+   * - under 10% (8)
+     - (17, 0), (20, 3), (0, 5), (1, 5), (0, 9), (2, 9), (18, 14), (20, 14)
+
+``python3 flow/drc_drawn.py --draws runs/drc_draws.txt`` lists them from the record,
+and the shares under macros are those of the map in run drc-2.
+
 Frozen check
 ------------
 
@@ -314,10 +346,9 @@ against this run's build.
 Not checked in full
 -------------------
 
-- The DRC deck of this run ran on 69 of the die's 345 windows; sixteen further draws
-  and the project check ``make drc-windows`` cover the rest (run drc-1), and nine in
-  ten by sign-off's draws alone was not met at this run. Run drc-2 later drew 24 more
-  seeds on the same layout and reached 315 of 345.
+- The DRC deck of this run ran on 69 of the die's 345 windows, which are not in the
+  record. The forty recorded draws of runs drc-1 and drc-2 checked 315 of 345, and the
+  30 windows listed above were never checked by any of them.
 - 806 of the 35,342 compare points of the ``rtl`` check rest on 20,000 random cycles.
 - Every path through a macro, and the macros' power, rest on the kit's typical-only
   view and the specification's power figures.

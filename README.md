@@ -22,8 +22,10 @@ Release 1.1 is commit 4c2ce36, a functional ECO on the routed database of releas
 by their commits. A clean rebuild of commit 4c2ce36 by `make signoff SIGNOFF_FLAGS=--release`
 gave **SIGNOFF PASS** in both modes at SS, TT and FF, with the frozen check judged
 against the rebuilt release 1.0 layout, the committed hand-off views rebuilt equal and
-all 145 project check items passed (the 32 checks of release 1.0 and the 113 DRC
-windows) (run release-1.1, runs/release-1.1.rst). The figures
+the 32 project checks of release 1.0 passed (run release-1.1, runs/release-1.1.rst).
+That run also passed 113 items of a project DRC of the windows that sign-off's draws
+had left, which has since been removed as a copy of sign-off's check and no longer
+counts (see Open). The figures
 of the record (runs/signoff.csv) were written from the same layout beforehand by
 `--only` runs, because sign-off refuses `--record` in a release run.
 
@@ -99,16 +101,27 @@ units differently; the layout keeps release 1.0's cells but for the ECO's two.
   of 244 writes on commit 99c1e03 and passes the restated one in `make test`; two
   changed copies of the APB side fail it in `make sim-crossing-mutants` (design
   review, row F2).
-- DRC over the die: the platform's deck, which sign-off runs, has checked every one of
-  the 345 windows of the 1.1 layout, 315 of them (91.3%) in forty of sign-off's own
-  seeded draws (16 in run drc-1, 24 more in run drc-2, whose seeds were picked for the
-  windows they add) and the 30 others in the project check `make drc-windows`, with no
-  judged marker (runs drc-1 and drc-2; `tests/cases/drc_draws.txt` records the draws).
 
 ### Open
 
-Nothing stands in `signoff/pending`, since every sign-off check passes; the one pending
-target is listed below with its reason. These are known and not changed in this release:
+Nothing stands in `signoff/pending`, since every sign-off check passes. These are known
+and not changed in this release:
+
+- DRC of the 1.1 layout: 315 of its 345 windows were checked by sign-off's recorded
+  draws, and these 30 were never checked by any of them. Forty seeded draws of
+  sign-off's DRC (16 in run drc-1, 24 more in run drc-2, whose seeds were picked for
+  the windows they add) found no judged marker, and `runs/drc_draws.txt` records their
+  windows. The release run's own draw of 69 windows is not in the record. The windows
+  never checked, by column from the west and row from the south (9.9 by 9.54 um each):
+
+  | Share under macros | Windows |
+  |---|---|
+  | 90% or more (12) | (4, 1), (5, 1), (8, 1), (5, 2), (1, 3), (4, 12), (9, 12), (12, 12), (13, 12), (1, 13), (8, 13), (13, 13) |
+  | 10% to 90% (10) | (0, 0), (9, 0), (13, 0), (0, 2), (16, 2), (3, 11), (16, 13), (12, 14), (13, 14), (16, 14) |
+  | under 10% (8) | (17, 0), (20, 3), (0, 5), (1, 5), (0, 9), (2, 9), (18, 14), (20, 14) |
+
+  `python3 flow/drc_drawn.py --draws runs/drc_draws.txt` lists them from the record,
+  and the shares are those of the map in run drc-2.
 
 - The specification's reciprocal has a relative error below 2^-17 and gives
   `rcp(1.0)` = 0x3F7FFFC0, so a projective quad with q = 1 does not return s and t
@@ -198,10 +211,9 @@ these need and calls it.
 | `make gds` | synthesis, the rebuild of release 1.0, the functional ECO on it, fill, extraction and the merged GDS of release 1.1, with post-route timing |
 | `make release-1.0` | rebuilds release 1.0 (commit 6fe75b7) from its own commit into `build/release-1.0`: the start of the ECO |
 | `make eco-patch`, `make eco-final`, `make eco-route-timing`, `make eco-patch-timing` | the ECO's stages on their own: the patch from the two netlists, the patched and filled layout, its timing, and the slack at the re-driven nets before and after |
-| `make drc-windows` | the platform's DRC deck on the windows that sign-off's draws left (`tests/cases/drc_windows.txt`) |
 | `make views` | LEF, Liberty per corner, netlists, SPEF, SDC and pin order, read back and held to the port budgets |
 | `make views-commit` | copies the small views into `views/` after a new layout |
-| `make checks` | scan shift, four-state reset, latency, clock, Vt and utilization checks and the DRC windows; `make eco-checks` runs them on the patched layout |
+| `make checks` | scan shift, four-state reset, latency, clock, Vt and utilization checks; `make eco-checks` runs them on the patched layout |
 | `make equiv-final` | equivalence of the routed netlist |
 | `make prove-mutant20` | model check that mutant 20 of the cube front changes no port of the datapath |
 | `make sim-crossing-mutants` | the crossing checker and the testbench on changed copies of the RTL (`tests/cases/crossing_mutants.tsv`), each of which must fail the assertions or testbench checks named for it |
