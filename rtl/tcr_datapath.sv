@@ -22,7 +22,7 @@ module tcr_datapath (
   localparam int QUAD_W = 42;
   localparam int CONTROL_W = 3 + BEAT_W + LANES + QUAD_W + 3 * LANES;
   localparam int OPERANDS_W = 64 * LANES;
-  localparam int RECIP_DEPTH = 4;
+  localparam int RECIP_DEPTH = 5;
   localparam int MULTIPLY_DEPTH = 3;
   localparam int BACK_DEPTH = 3;
 

@@ -5,94 +5,128 @@ module tcr_recip (
   output logic [31:0] result
 );
 
-  // seed table, entry i = floor(2^21 / (513 + 2i))
-  logic [11:0] seed_table [256];
+  // seed table, entry i = floor(2^21 / (513 + 2i)) without its top bit, which is always 1
+  logic [10:0] seed_table [256];
 
   for (genvar index = 0; index < 256; index++) begin : g_seed
-    assign seed_table[index] = 12'((1 << 21) / (513 + 2 * index));
+    assign seed_table[index] = 11'((1 << 21) / (513 + 2 * index));
+  end
+
+  // sign and exponent of the result
+  // N reaches 2^24 only for a fraction of zero, so the exponent is chosen here.
+  logic [7:0] exponent;
+  logic signed [9:0] biased;
+  logic [8:0] head;
+  logic normal;
+
+  assign exponent = operand[30:23];
+  assign biased = (operand[22:0] == 23'h0 ? 10'sd254 : 10'sd253) - 10'($signed({2'b00, exponent}));
+
+  // a lane that passes its operands unchanged multiplies them by exactly 1.0
+  always_comb begin
+    if (pass) begin
+      head = 9'h07f;
+      normal = 1'b0;
+    end else if (exponent == 8'h00) begin
+      head = {operand[31], 8'hff};
+      normal = 1'b0;
+    end else if (exponent == 8'hff || biased <= 10'sd0) begin
+      head = {operand[31], 8'h00};
+      normal = 1'b0;
+    end else begin
+      head = {operand[31], biased[7:0]};
+      normal = 1'b1;
+    end
   end
 
   // table lookup
-  logic [11:0] seed_1;
-  logic [23:0] significand_1;
-  logic [7:0] exponent_1;
-  logic sign_1;
-  logic zero_1;
-  logic infinite_1;
-  logic pass_1;
+  logic [10:0] seed_1;
+  logic [22:0] fraction_1;
+  logic [8:0] head_1;
+  logic normal_1;
 
   always_ff @(posedge clk) begin
-    pass_1 <= pass;
     seed_1 <= seed_table[operand[22:15]];
-    significand_1 <= {1'b1, operand[22:0]};
-    exponent_1 <= operand[30:23];
-    sign_1 <= operand[31];
-    zero_1 <= operand[30:23] == 8'h00;
-    infinite_1 <= operand[30:23] == 8'hff;
+    fraction_1 <= operand[22:0];
+    head_1 <= head;
+    normal_1 <= normal;
   end
 
-  // P = M T
-  logic [35:0] estimate_2;
-  logic [11:0] seed_2;
-  logic [7:0] exponent_2;
-  logic sign_2;
-  logic zero_2;
-  logic infinite_2;
-  logic pass_2;
+  // P = M T, of which D' needs the low 28 bits only
+  // P lies within 2^27 of 2^35, so D' = 2^24 + d + z, where d is bits 11 to 27 of P
+  // inverted and read as a signed number, and z is set when bits 0 to 10 are all zero.
+  logic [27:0] estimate;
+  logic signed [16:0] deviation_2;
+  logic low_zero_2;
+  logic [10:0] seed_2;
+  logic [22:0] fraction_2;
+  logic [8:0] head_2;
+  logic normal_2;
+
+  assign estimate = 28'({1'b1, fraction_1}) * 28'({1'b1, seed_1});
 
   always_ff @(posedge clk) begin
-    pass_2 <= pass_1;
-    estimate_2 <= 36'(significand_1) * 36'(seed_1);
+    deviation_2 <= ~estimate[27:11];
+    low_zero_2 <= estimate[10:0] == 11'h000;
     seed_2 <= seed_1;
-    exponent_2 <= exponent_1;
-    sign_2 <= sign_1;
-    zero_2 <= zero_1;
-    infinite_2 <= infinite_1;
+    fraction_2 <= fraction_1;
+    head_2 <= head_1;
+    normal_2 <= normal_1;
   end
 
-  // R = floor(T D' / 2^12), with D' = floor((2^36 - P) / 2^11)
-  logic [24:0] inverted_high;
-  logic low_zero;
+  // R = floor(T D' / 2^12) = floor((2^24 T + T d + z T) / 2^12)
+  logic [11:0] seed;
+  logic signed [29:0] deviation_product;
+  logic [35:0] refined_sum;
   logic [23:0] refined_3;
-  logic [7:0] exponent_3;
-  logic sign_3;
-  logic zero_3;
-  logic infinite_3;
-  logic pass_3;
+  logic [22:0] fraction_3;
+  logic [8:0] head_3;
+  logic normal_3;
 
-  assign inverted_high = ~estimate_2[35:11];
-  assign low_zero = estimate_2[10:0] == 11'h000;
+  assign seed = {1'b1, seed_2};
+  assign deviation_product = $signed({1'b0, seed}) * deviation_2;
+  assign refined_sum = {seed, 24'h000000} + 36'(deviation_product) + (low_zero_2 ? 36'(seed) : 36'h0);
 
-  // D' is the inverted high part plus one when the low part of P is zero. That
-  // increment enters the product as one more partial product row, not as a carry chain.
   always_ff @(posedge clk) begin
-    pass_3 <= pass_2;
-    refined_3 <= 24'((37'(seed_2) * 37'(inverted_high) + (low_zero ? 37'(seed_2) : 37'h0)) >> 12);
-    exponent_3 <= exponent_2;
-    sign_3 <= sign_2;
-    zero_3 <= zero_2;
-    infinite_3 <= infinite_2;
+    refined_3 <= refined_sum[35:12];
+    fraction_3 <= fraction_2;
+    head_3 <= head_2;
+    normal_3 <= normal_2;
   end
 
-  // normalize and pack
-  logic signed [9:0] biased;
-  logic [22:0] fraction;
+  // E from the low 30 bits of M R
+  // M R lies less than 2^30 below 2^47, so floor(E / 2^12) is bits 12 to 29 of M R
+  // inverted, plus one when bits 0 to 11 are all zero.
+  // R is held twice, so that each copy drives half of the next stage's partial products.
+  logic [29:0] residual_product;
+  logic [17:0] residual_4;
+  logic residual_zero_4;
+  logic [23:0] refined_4;
+  logic [23:0] refined_copy_4;
+  logic [8:0] head_4;
+  logic normal_4;
 
-  assign biased = refined_3[23] ? 10'sd253 - 10'($signed({2'b00, exponent_3}))
-                                : 10'sd252 - 10'($signed({2'b00, exponent_3}));
-  assign fraction = refined_3[23] ? refined_3[22:0] : {refined_3[21:0], 1'b0};
+  assign residual_product = 30'({1'b1, fraction_3}) * 30'(refined_3);
 
-  // a lane that passes its operands unchanged multiplies them by exactly 1.0
   always_ff @(posedge clk) begin
-    if (pass_3) begin
-      result <= 32'h3f80_0000;
-    end else if (zero_3) begin
-      result <= {sign_3, 8'hff, 23'h0};
-    end else if (infinite_3 || biased <= 10'sd0) begin
-      result <= {sign_3, 31'h0};
-    end else begin
-      result <= {sign_3, biased[7:0], fraction};
-    end
+    residual_4 <= ~residual_product[29:12];
+    residual_zero_4 <= residual_product[11:0] == 12'h000;
+    refined_4 <= refined_3;
+    refined_copy_4 <= refined_3;
+    head_4 <= head_3;
+    normal_4 <= normal_3;
+  end
+
+  // N = floor((A + 8) / 16) = floor((2^35 R + 2^34 + R floor(E / 2^12)) / 2^35)
+  logic [59:0] rounded;
+
+  assign rounded = {1'b0, refined_4, 35'h4_0000_0000}
+                 + 60'(refined_4) * 60'(residual_4[8:0])
+                 + ((60'(refined_copy_4) * 60'(residual_4[17:9])) << 9)
+                 + (residual_zero_4 ? 60'(refined_4) : 60'h0);
+
+  always_ff @(posedge clk) begin
+    result <= {head_4, normal_4 ? rounded[57:35] : 23'h0};
   end
 
 endmodule
