@@ -70,7 +70,7 @@ Units and modules
      - face comparison, hold register, replay select
    * - ``tcr_recip``
      - ``LANES`` in ``u_datapath``
-     - table lookup and one Newton-Raphson step
+     - table lookup, two Newton-Raphson steps and rounding to nearest
    * - ``tcr_fp_mul``
      - 2 x ``LANES`` in ``u_datapath``
      - FP32 multiply in three stages
@@ -161,6 +161,162 @@ stop, and then passes again with the reference face's operands for the flagged
 pixels. The flags are masked during that second clock, so a pixel is replayed once.
 The path from the face comparison to the array's input register is registered at
 both ends.
+
+Reciprocal array
+----------------
+
+Each lane has one ``tcr_recip``, which computes ``rcp`` as the interface
+specification defines it (section Reciprocal). The seed table and the first
+Newton-Raphson step give the estimate R, whose relative error is below 2^-17. The
+second step does not form the usual y (2 - m y) again. It starts from the residual
+E = 2^47 - M R, which is below 2^30, multiplies R by the upper 18 bits of E and adds
+the product K below R. The sum A carries four bits below the result's last place,
+and the final add rounds it to nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Values over every fraction
+   * - i = f[22:15]
+     - 8
+     - table index
+   * - T
+     - 12
+     - 2,050 to 4,088, with the top bit always 1, so the table holds 11 bits
+   * - M = 2^23 + f
+     - 24
+     - 2^23 to 2^24 - 1
+   * - P = M T
+     - 36
+     - within 2^27 of 2^35, of which the low 28 bits are formed
+   * - D' - 2^24
+     - 17, signed
+     - -32,639 to 35,632
+   * - R
+     - 24
+     - 8,388,600 to 16,777,152
+   * - E
+     - 30
+     - 32 to 648,590,961
+   * - floor(E / 2^12)
+     - 18
+     - 0 to 158,347
+   * - K
+     - 11
+     - 0 to 1,213
+   * - A = 16 R + K
+     - 28
+     - not formed
+   * - N
+     - 25
+     - 2^23 to 2^24
+
+Three identities keep the products small. Because P lies within 2^27 of 2^35, bits
+11 to 27 of P, inverted and read as a signed number d, give D' = 2^24 + d + z, where
+z is set when bits 0 to 10 of P are all zero. R = floor((2^24 T + T d + z T) / 2^12)
+then needs T times a 17-bit number instead of a 25-bit one. Because E lies from 1 to
+2^30 - 1, the low 30 bits S of M R equal 2^30 - E, and floor(E / 2^12) is bits 12 to
+29 of S inverted, plus one when bits 0 to 11 of S are all zero. In both places the
+added one enters the next product as one more row of partial products. Finally,
+floor((A + 8) / 16) equals floor((2^35 R + 2^34 + R floor(E / 2^12)) / 2^35), so
+2^35 R and 2^34 join the rows of the last product and neither K nor A is formed.
+
+N reaches 2^24 only for f = 0. The sign, the biased exponent and the special cases
+(a zero, an infinity, an underflow, a lane with ``pass`` set) are therefore decided
+in the first stage from the operand alone, and the last stage only inserts N[22:0]
+as the fraction of a normal result.
+
+Error bound
+~~~~~~~~~~~
+
+Let m = M / 2^23, v = 1/m, y1 = R / 2^24 and e = 1 - m y1 = E / 2^47. Over every
+fraction 0 < e < 2^-17.72. The exact second step y2 = y1 (2 - m y1) leaves
+v - y2 = v e^2, which lies from 0 to 0.36 x 2^-34. A / 2^28 falls short of y2 by the
+low 12 bits of E, which cost less than R 2^12 / 2^71 < 2^-35, and by the floor in K,
+which costs less than 2^-28. So
+
+    0 <= v - A / 2^28 < 2^-34 + 2^-35 + 2^-28 < 2^-27.9
+
+Rounding to the 2^-24 grid adds at most 2^-25, so N / 2^24 lies within 2^-24 of v.
+That is one unit in the last place of every value in [1/2, 1), and the result is one
+of the two FP32 values nearest 1/x. Because A never lies above v, a result that is
+not the nearest value is always the one below it. For f = 0 the steps give
+T = 4,088, R = 2^24 - 64, E = 2^29, K = 1,023, A = 2^28 - 1 and N = 2^24, so a power
+of two gives its reciprocal exactly.
+
+A run over all 2^23 fractions gives the extremes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Fraction f
+   * - Largest E and K
+     - 648,590,961 (2^29.27) and 1,213
+     - 0x028013
+   * - Largest v - A / 2^28
+     - 1.0112 x 2^-28 (2^-27.98)
+     - 0x0180F8
+   * - Largest \|N M - 2^47\| / M
+     - 0.5006 x 2^-24
+     - 0x0783B6
+   * - Results that are the nearest FP32 value
+     - 8,387,003 of 8,388,608 (99.981%)
+     -
+   * - Results that are the value below the nearest
+     - 1,605
+     -
+   * - N = 2^24
+     - 1
+     - 0x000000
+
+Stages
+~~~~~~
+
+The array has five stages. Each holds at most one product with its final add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Content
+   * - 1
+     - ``seed_1``, ``fraction_1``, ``head_1``, ``normal_1``
+     - table lookup of T, sign and biased exponent of the result, special cases
+   * - 2
+     - ``deviation_2``, ``low_zero_2``
+     - the low 28 bits of M T, then d and z
+   * - 3
+     - ``refined_3``
+     - R from T d and z T
+   * - 4
+     - ``residual_4``, ``residual_zero_4``, ``refined_4``, ``refined_copy_4``
+     - the low 30 bits of M R, then floor(E / 2^12) as inverted bits and a flag
+   * - 5
+     - ``result``
+     - R floor(E / 2^12) with 2^35 R and 2^34 in one sum, N and the packed result
+
+T, f and R are carried to the stages that read them, and R is held twice in stage 4
+so that each copy drives half of the last product's partial products. The datapath
+carries the control fields and the multipliers' operands beside the array in
+``recip_valid``, ``recip_control`` and ``recip_operands``, ``RECIP_DEPTH`` = 5 stages
+deep. Release 1.1 had four stages, with the whole of M T and of T D' in one stage
+each.
+
+A result leaves the array five clocks after its operand is taken into the array
+input register. From the edge at which the iterator operand register takes a quad's
+first beat to the edge at which ``res_valid`` rises, with ``res_ready`` high, the
+result path takes 20 clocks, one more than release 1.1 took. Throughput and the
+coefficient read latency are unchanged.
+
+A sixth stage, with the last product and its rounding add apart, adds 182 flops of
+control and operand pipe and about 40 flops in each lane. With it the fixed outline
+reaches 54.1% utilization after scan replacement, beyond the 52% +- 2 that the
+floorplan check allows, so the array has five stages.
 
 Reset control
 -------------

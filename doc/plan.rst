@@ -38,30 +38,44 @@ Units and planned cells
 The counts leave out the hold buffers, which layout adds in front of the SRAM
 inputs. The first synthesis replaces them with counts by unit.
 
-=======================================  ===================  ==============
-Unit                                     Scales with LANES    Planned cells
-=======================================  ===================  ==============
-Request port and quad sequencer          no                   2,500
-Coefficient write path                   no                   2,000
-Bank stations (8)                        no                   4,500
-Crossbar                                 no                   3,000
-Operand buffer                           no                   2,500
-Plane iterators (4 x LANES)              yes                  11,000
-Cube front (LANES)                       yes                  2,000
-Reciprocal array (LANES)                 yes                  6,000
-Projection multipliers (2 x LANES)       yes                  8,000
-Cube back (LANES)                        yes                  2,000
-Derivatives and LOD                      no                   4,000
-East port                                no                   1,500
-APB registers and clock crossings        no                   1,000
-Total                                                         50,000
-=======================================  ===================  ==============
+=======================================  =========  =========  ==========  ==========
+Unit                                     Scales     Planned    Release     Release
+                                         with                  1.1         1.2
+                                         LANES
+=======================================  =========  =========  ==========  ==========
+Request port and quad sequencer          no         2,500      768         834
+Coefficient write path                   no         2,000      1,745       1,387
+Bank stations (8)                        no         4,500      3,417       3,474
+Crossbar                                 no         3,000      3,147       2,972
+Operand buffer                           no         2,500      4,341       3,545
+Plane iterators (3 x LANES)              yes        11,000     8,666       8,531
+Cube front and replay (LANES)            yes        2,000      1,286       1,299
+Reciprocal array (LANES)                 yes        6,000      3,769       7,064
+Projection multipliers (2 x LANES)       yes        8,000      6,005       6,149
+Cube back (2 x LANES)                    yes        2,000      2,345       2,381
+Derivatives, quad collector and LOD      no         4,000      4,412       4,217
+East port                                no         1,500      1,455       1,454
+APB registers, crossings and resets      no         1,000      1,111       1,064
+Datapath stage registers, top level      no                    6,524       6,824
+Total                                               50,000     48,991      51,195
+=======================================  =========  =========  ==========  ==========
 
 The lane-scaled units come to 29,000 cells, 14,500 per lane, and the rest to 21,000.
 The operand buffer holds four entries of 384 coefficient bits, about 1,540 flops,
 which is where its 2,500 cells come from. The planned cell area is about
 7,000 um2 after scan. The cube front, the reciprocal array and the replay path are
 the hardest units and are written and synthesized first.
+
+The two release columns count the cells of the netlist that ``make synth`` writes
+from each release's RTL, grouped by the instance path of each cell. The last row
+holds the datapath's own stage registers and clock gates, and the inverters that
+the flat netlist keeps at the top after flops whose outputs cross a kept module.
+Release 1.2 adds the second Newton-Raphson step and a fifth stage to each lane's
+reciprocal (3,295 cells) and a fifth stage to the control and operand pipes beside
+the array (182 flops). Synthesis maps the whole design anew, so units whose RTL did
+not change moved too, the operand buffer by 796 cells, with less than 1% change in
+their area. The cell area grew from 7,317 to 7,791 um2, which puts the frozen
+outline at 53.7% utilization after scan replacement, against 52.1% for release 1.1.
 
 Coefficient store
 -----------------
@@ -238,7 +252,7 @@ Logic and wire                                 630              690
 =============================================  ===============  ===============
 
 Stages are cut to these figures. The iterator's products with the offset's sum, its
-normalization, the reciprocal's lookup and its Newton-Raphson step, and each FP32
+normalization, the reciprocal's lookup and each of its four products, and each FP32
 multiply's partial products and final add are separate stages. The replay path from
 the face comparison to the reciprocal array's input is registered at both ends. The
 first synthesis and the placed timing at the slow corner show where further cuts are
