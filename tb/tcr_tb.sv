@@ -1497,10 +1497,11 @@ module tcr_tb;
   int snapshot_before_reset = 0;
   bit [9:0] snapshot_phases = '0;
 
+  // two of three cycles ready, so that results stall whatever the result path's depth
   task automatic snapshot_traffic();
     ready_mode = READY_PATTERN;
-    ready_pattern = 8'b01;
-    ready_period = 2;
+    ready_pattern = 8'b011;
+    ready_period = 3;
     ready_step = 0;
     request_gap = 0;
     queue_requests(1, 0, 0, 0, 1, 0, 0, 32);
