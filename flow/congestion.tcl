@@ -60,6 +60,43 @@ foreach inst [$block getInsts] {
 }
 close $out
 
+# Over the macros M2 to M4 are blocked, so M6 is the one horizontal layer there. Its use
+# is given apart for the north macro row under the span of the coefficient pins.
+set pin_lx [$die xMax]
+set pin_ux [$die xMin]
+foreach bterm [$block getBTerms] {
+    if {[string match coef_* [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_lx [expr {min($pin_lx, [$box xMin])}]
+        set pin_ux [expr {max($pin_ux, [$box xMax])}]
+    }
+}
+set north_low [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > [$die yMax] / 2} {
+        set north_low [expr {min($north_low, [[$inst getBBox] yMin])}]
+    }
+}
+set m6 [[ord::get_db_tech] findLayer M6]
+set use 0
+set capacity 0
+set fullest 0
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    if {[lindex $xs [expr {$i + 1}]] <= $pin_lx || [lindex $xs $i] >= $pin_ux} continue
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        if {[lindex $ys $j] < $north_low} continue
+        set cell_use [$grid getUsage $m6 $i $j]
+        set cell_capacity [$grid getCapacity $m6 $i $j]
+        set use [expr {$use + $cell_use}]
+        set capacity [expr {$capacity + $cell_capacity}]
+        if {$cell_capacity > 0} {
+            set fullest [expr {max($fullest, double($cell_use) / $cell_capacity)}]
+        }
+    }
+}
+set line [format "M6 over the north row under the coefficient pins (x %.1f to %.1f um): %.0f%% of %.0f tracks used, fullest gcell %.0f%%" \
+    [um $pin_lx] [um $pin_ux] [expr {100.0 * $use / $capacity}] $capacity [expr {100 * $fullest}]]
+
 # The unit of a net is the first module named by its driver or, for a cell of the top
 # level, by its loads. Nets of an input port or of its buffer are port fan-out, and clock
 # nets are the tree.
@@ -111,6 +148,8 @@ proc net_unit {net} {
 
 # the fullest tiles, and the units whose guides cross them
 set report [open [report_file global_route_congestion.rpt] w]
+puts $report $line
+puts $line
 set fullest [lrange [lsort -real -decreasing -index 0 $tiles] 0 $::env(CONGESTION_TILES)-1]
 foreach entry $fullest {
     lassign $entry share x0 y0 x1 y1 h_use h_cap v_use v_cap
