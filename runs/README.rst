@@ -153,3 +153,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - n/a
      - 0 judged markers
      - n/a
+   * - `recip-1 <recip-1.rst>`_
+     - cb05e63
+     - detailed placement
+     - +22.2
+     - 0
+     - +16.5
+     - not routed
+     - n/a
+     - 8,646 before repair
