@@ -73,8 +73,8 @@ the flat netlist keeps at the top after flops whose outputs cross a kept module.
 Release 1.2 adds the second Newton-Raphson step and a fifth stage to each lane's
 reciprocal (3,295 cells) and a fifth stage to the control and operand pipes beside
 the array (182 flops). Synthesis maps the whole design anew, so units whose RTL did
-not change moved too, the operand buffer by 796 cells, with less than 1% change in
-their area. The cell area grew from 7,317 to 7,791 um2, which puts the frozen
+not change moved too, the operand buffer by 796 cells for 0.6% of its area and the
+write path by 6% of its area. The cell area grew from 7,317 to 7,791 um2, which puts the frozen
 outline at 53.7% utilization after scan replacement, against 52.1% for release 1.1.
 
 Coefficient store

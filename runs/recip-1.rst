@@ -54,8 +54,8 @@ version reads no better than release 1.1. Each stage beyond four adds 182 flops 
 control and operand pipe beside the array, and the outline is fixed, so six stages
 and more fail the floorplan check (52% +- 2). The committed version keeps one
 product and its final add in each stage. The cell counts of units whose RTL did not
-change moved by up to 796 cells from one synthesis to the next, with their area
-within 1%.
+change moved by up to 796 cells from one synthesis to the next (the operand buffer,
+for 0.6% of its area), and their area by up to 6% (the write path).
 
 Placement of the committed version, at SS with 5% derates and ideal clocks:
 
