@@ -54,7 +54,7 @@ module mutant20_miter
   always_comb begin
     flags_unread = (original.u_replay.held_flag == mutant.u_replay.held_flag || !original.u_replay.held_valid)
                 && (original.u_replay.out_flag == mutant.u_replay.out_flag || !original.u_replay.out_valid);
-    for (int stage = 0; stage < 4; stage++) begin
+    for (int stage = 0; stage < RECIP_STAGES; stage++) begin
       flags_unread &= original.recip_control[stage][FLAG +: LANES] == mutant.recip_control[stage][FLAG +: LANES]
                       || !original.recip_valid[stage];
     end
