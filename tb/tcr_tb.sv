@@ -1928,6 +1928,136 @@ module tcr_tb;
     read_counters("after clearing NONFINITE");
   endtask
 
+  // face and edge of a direction on a face edge, with 1 for the coordinate's high edge,
+  // 0 for its low edge and -1 for a coordinate inside the face
+  function automatic void face_edge_expected(input int shape, input int signs, output logic [2:0] face,
+                                             output int edge_s, output int edge_t);
+    bit negative_x;
+    bit negative_y;
+    bit negative_z;
+    negative_x = signs[0];
+    negative_y = signs[1];
+    negative_z = signs[2];
+    if (shape == 0) begin
+      face = negative_y ? 3'd3 : 3'd2;
+      edge_s = negative_x ? 0 : 1;
+      edge_t = -1;
+    end else begin
+      face = negative_z ? 3'd5 : 3'd4;
+      edge_s = shape == 2 ? -1 : (negative_x ^ negative_z ? 0 : 1);
+      edge_t = shape == 1 ? -1 : (negative_y ? 1 : 0);
+    end
+  endfunction
+
+  // Cube directions with |sc| = |ma|: x = y on the Y faces, and x = z, y = z or all three
+  // equal on the Z faces, each with all eight signs. The X faces have no such edge, because
+  // a tie goes to y or z. Where ma is a power of two, rcp(ma) is exact, so u is exactly +-1
+  // and the coordinate exactly 1.0 or +0. Other ma may have rcp(ma) below 1/ma, which leaves
+  // the coordinate one step inside the edge, at 0x3F7FFFFF, 0x33000000 or 0x33800000.
+  task automatic face_edges();
+    logic [95:0] major [2];
+    logic [95:0] minor [2];
+    logic [95:0] planes [3];
+    logic [31:0] magnitude;
+    logic [31:0] offset;
+    logic [27:0] slope_x;
+    logic [27:0] slope_y;
+    logic [7:0] exponent;
+    logic [2:0] face;
+    logic [31:0] value;
+    logic [31:0] edge_value;
+    int edge_s;
+    int edge_t;
+    int edge_side;
+    int rounds = 6;
+    int index;
+    int coordinates;
+    int on_edge;
+    int short_of_edge;
+    int errors_before;
+    bit exact;
+
+    // two rounds of powers of two, then ramps whose fractions differ by pixel
+    errors_before = errors;
+    for (int round = 0; round < rounds; round++) begin
+      if (round < 2) begin
+        magnitude = round == 0 ? 32'h3F80_0000 : {1'b0, 8'($urandom_range(100, 150)), 23'h0};
+        major[0] = constant_entry(magnitude);
+        major[1] = constant_entry(magnitude | 32'h8000_0000);
+        minor[0] = constant_entry(magnitude - 32'h0080_0000);
+        minor[1] = constant_entry((magnitude - 32'h0080_0000) | 32'h8000_0000);
+      end else begin
+        exponent = 8'($urandom_range(118, 136));
+        offset = 32'h1000_0000 + 32'($urandom_range(0, 1 << 27));
+        slope_x = 28'($signed(20'($urandom)));
+        slope_y = 28'($signed(20'($urandom)));
+        major[0] = make_entry(exponent, offset, slope_x, slope_y);
+        major[1] = make_entry(exponent, -offset, -slope_x, -slope_y);
+        minor[0] = make_entry(exponent - 8'd2, offset, slope_x, slope_y);
+        minor[1] = make_entry(exponent - 8'd2, -offset, -slope_x, -slope_y);
+      end
+      // shapes x = y, x = z, y = z and x = y = z, the other axis on the smaller plane
+      for (int shape = 0; shape < 4; shape++) begin
+        for (int signs = 0; signs < 8; signs++) begin
+          for (int axis = 0; axis < 3; axis++) begin
+            if (shape == 3 || (shape == 0 && axis < 2) || (shape == 1 && axis != 1) || (shape == 2 && axis > 0)) begin
+              planes[axis] = major[signs[axis]];
+            end else begin
+              planes[axis] = minor[signs[axis]];
+            end
+          end
+          add_case(planes[0], planes[1], planes[2], '0, 2, 6, 0);
+        end
+      end
+    end
+    kept_results.delete();
+    keep_results = 1'b1;
+    run_cases();
+    keep_results = 1'b0;
+    check(kept_results.size() == 32 * rounds,
+          $sformatf("face_edges: %0d results for %0d quads", kept_results.size(), 32 * rounds));
+
+    coordinates = 0;
+    on_edge = 0;
+    short_of_edge = 0;
+    for (int round = 0; round < rounds; round++) begin
+      exact = round < 2;
+      for (int shape = 0; shape < 4; shape++) begin
+        for (int signs = 0; signs < 8; signs++) begin
+          index = 32 * round + 8 * shape + signs;
+          face_edge_expected(shape, signs, face, edge_s, edge_t);
+          for (int pixel = 0; pixel < 4 && index < kept_results.size(); pixel++) begin
+            check(kept_results[index][67 * pixel + 64 +: 3] == face,
+                  $sformatf("face_edges: quad %0d pixel %0d on face %0d, expected %0d", index, pixel,
+                            kept_results[index][67 * pixel + 64 +: 3], face));
+            for (int part = 0; part < 2; part++) begin
+              edge_side = part == 0 ? edge_s : edge_t;
+              if (edge_side >= 0) begin
+                value = kept_results[index][67 * pixel + 32 * part +: 32];
+                edge_value = edge_side == 1 ? 32'h3F80_0000 : 32'h0000_0000;
+                coordinates++;
+                checks++;
+                if (value == edge_value) begin
+                  on_edge++;
+                end else if (!exact && (edge_side == 1 ? value == 32'h3F7F_FFFF
+                                                       : value == 32'h3300_0000 || value == 32'h3380_0000)) begin
+                  short_of_edge++;
+                end else begin
+                  fail($sformatf("face_edges: quad %0d pixel %0d %s on face %0d is %08h, expected %08h%s", index,
+                                 pixel, part == 0 ? "s" : "t", face, value, edge_value,
+                                 exact ? " exactly" : " or one step inside"));
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+    $display("note: %0d face-edge coordinates, %0d exactly on the edge, %0d one step inside", coordinates, on_edge,
+             short_of_edge);
+    $display("note: face_edges found %0d errors", errors - errors_before);
+  endtask
+
   // a coordinate divided by q = +-2^power exactly, with the flush to zero and infinity
   function automatic logic [31:0] scaled_exactly(input logic [31:0] value, input int power, input logic negative);
     logic sign;
@@ -2353,6 +2483,7 @@ module tcr_tb;
       @(run_started);
       if (current_run == "special") begin
         test_special();
+        face_edges();
         end_run();
       end
     end
