@@ -8,11 +8,21 @@ the plan, the interface specification or the microarchitecture. F1 is a clock-cr
 fault of release 1.0 that a stimulus outside the testbench showed, fixed in the RTL
 after that release and in the layout of release 1.1 by a functional ECO. F2 is a
 difference between release 1.1 and its specification, settled by restating the rule.
+C1 to C5 are the findings of the review of the release 1.2 reciprocal change, which
+worked the error bound at every fraction, the stages against 909 ps, the replay path
+through the deeper array and the spanning quad's clocks, and found no fault above low.
+
+That review found no fault in the bound or in any identity over all 2^23 fractions, at
+the exponent edges, in the stage-by-stage synthesis estimates (stage 5 the tightest,
+with about 67 ps of margin to the 690 ps budget before layout), in the replay through
+the five-stage array with ``adv`` low in mid-replay, or in the 2 and 4 clocks per
+quad.
 
 Tests named +test=NAME are runs of the top-level testbench, and every one of them
 checks each result against the reference model. The model's own self-check runs
 before them. The latency testbench (``tcr_latency_tb``) reads every bank and checks
-the fixed read latency. The last column gives the outcome of that test or run at commit 363f507.
+the fixed read latency. The last column gives the outcome of that test or run at
+commit 363f507, or at the commit that the row names.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +239,87 @@ the fixed read latency. The last column gives the outcome of that test or run at
        with the synchronizer option 139, 116 (fifth edge, 40.9 ns) and 7. Under the
        old rule the check failed in those 112 writes on commit 99c1e03, every one
        with the fall less than 32.8 ns before the end.
+   * - C1
+     - low
+     - The interface specification (section Arithmetic) said that the last step of the
+       reciprocal rounds to nearest. For x = 0x3F8009CD it gives 0x3F7FEC67, while the
+       FP32 value nearest 1/x is 0x3F7FEC68, 0.5004 units in the last place away. 1,605
+       of the 2^23 fractions give the value below the nearest, and the 525,447 with
+       A mod 16 = 8 round upward, not to even. Section Reciprocal, which defines the
+       bits, was right.
+     - Section Arithmetic says that the last step rounds the 28-bit estimate A to 24
+       bits, upward from a tie, and that the result is one of the two FP32 values
+       nearest 1/x (faithful) and not always the nearest, with this x as its example.
+     - reciprocal unit run (``make sim-recip``, checks ``rcp_model`` and
+       ``rcp_within_ulp``)
+     - passes on the release 1.2 RTL (commit d44b29d): 152,831,264 results equal the
+       model's and 85,596,179 lie within one unit in the last place
+   * - C2
+     - low
+     - The table of extremes in the microarchitecture (section Error bound) gave the
+       largest \|N M - 2^47\| / M as 0.5006 x 2^-24. That quantity is 0.500587 at
+       f = 0x0783B6, with no factor 2^-24. 0.5006 x 2^-24 is the largest
+       \|N / 2^24 - v\|.
+     - The row gives 0.500587 and says that it is in units of the last place.
+     - the steps of the interface specification recomputed over all 2^23 fractions, by
+       a program that is not kept in the repository
+     - 0.500587 at f = 0x0783B6. The other rows of the table agree, and so do the
+       ranges of T, D', R, E and K.
+   * - C3
+     - low
+     - The 20-clock result latency (19 in release 1.1) could not be derived from the
+       documents. No table gave the datapath's register groups from the iterator
+       operand register to ``res_valid``, and the figure holds only for a quad that
+       does not span faces. At two lanes a spanning quad sends both of its beats
+       through the array twice, so its result comes two clocks later.
+     - The microarchitecture (section Datapath) gives the register groups with their
+       edges, from the iterator operand register (edge 0) to the East port's output
+       register (edge 20). It states one more clock for each replayed beat, so 22 for
+       a quad that spans faces with three pixels off the reference face.
+     - the table, derived from the RTL, and bench runs cube, special and workload with
+       a probe bound to the datapath that printed the edge of each quad at each
+       register group (not kept in the repository)
+     - The probe gave the table's edges for the array input register (6), the
+       reciprocal's last stage (11), the products (14), ``lod`` (19) and ``res_valid``
+       (20). Of the quads that entered an empty datapath with ``adv`` high throughout,
+       21 without replay took 20 clocks and 6 with both beats replayed took 22. No
+       quad with one replayed beat entered an empty datapath in these runs.
+   * - C4
+     - low
+     - The plan's table of units and cells marked the datapath stage registers at the
+       top level as not scaling with ``LANES``, though they hold the pipes beside the
+       array, whose operands (2 x 32 bits a lane in each stage) scale. The text called
+       the 3,295 cells by which the reciprocal grew "each lane's", while they are the
+       growth over both lanes.
+     - The row scales in part, and the text gives the share that scales, about 390
+       flops a lane (the operands beside the array, the lane fields of the control
+       pipes and the iterators' copies of the quad position), and the 3,295 cells as
+       the growth over both lanes.
+     - the register widths of ``tcr_datapath`` against ``LANES``, with no new synthesis
+     - fixed in the plan. The share is counted from the RTL, not from a netlist.
+   * - C5
+     - low
+     - Face-local cube coordinates can now be exactly 1.0 and +0. The direction
+       (s, t, r) = (1.0, 1.0, 0.5) selects +Y with sc = ma = 1.0, and its s coordinate
+       went from 0x3F7FFFE0 in release 1.1 to 0x3F800000, and with sc = -ma from
+       0x36000000 to +0. The specification allows it, but no document said so and no
+       test aimed at it.
+     - The integration notes (section Known limits) state that at a face edge
+       (\|sc\| = \|ma\|) the coordinate is exactly 1.0 or +0 where ma times rcp(ma)
+       comes to 1 or more, which holds for every power of two and for 4,192,094 of the
+       2^23 fractions, and one step inside the edge otherwise (0x3F7FFFFF, 0x33000000
+       or 0x33800000). Run special gains 192 quads on face edges: x = y on the Y faces,
+       and x = z, y = z or all three equal on the Z faces, with all eight signs, in two
+       rounds with ma a power of two and four with ramps.
+     - +test=special (960 edge coordinates, each checked against the model and, from
+       the specification alone, for its face and for exactly 1.0 or +0 where ma is a
+       power of two, else for the edge or one step inside it)
+     - passes at commit 2a02b35 on the release 1.2 RTL, with 649 of 960 coordinates
+       on the edge (all 320 with a power-of-two ma) and 311 one step inside. With the
+       reciprocal and datapath of release 1.1 (commit 99c1e03) none is on the edge and
+       874 lie further in (0x3F7FFFE0 and 0x36000000 for the direction above). With the
+       expected edge of the Y faces inverted in a copy of the testbench, exactly those
+       192 coordinates fail.
 
 Surviving mutants
 -----------------

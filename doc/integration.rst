@@ -596,16 +596,31 @@ checks at the macro boundary must therefore be run on the chip's merged GDS.
 Known limits
 ------------
 
-The reciprocal approaches 1/x from below and truncates, with a relative error below
-2^-17 (interface specification, section Reciprocal). ``rcp(1.0)`` is 0x3F7FFFC0, which
-is 1 - 2^-18, so a projective quad with q = 1 does not return s and t unchanged. The
-projected coordinate ``mul(s, rcp(q))`` is truncated once more, which adds a relative
-error below 2^-23. Over all 2^23 fractions the steps of the specification give a largest
-error of 4.61 x 10^-6 (2^-17.7) for ``rcp``. The sum of the two errors therefore stays
-below 2^-17, and both pull the coordinate toward zero. A coordinate of at most 1 on a
-texture of 16,384 (2^14) texels is off by less than 2^14 x 2^-17 = 1/8 texel. With q = 1
-the offset is about 2^14 x 2^-18 = 1/16 texel. The error grows in proportion to the
-coordinate and to the texture size.
+In releases 1.0 and 1.1 the reciprocal approaches 1/x from below and truncates, with a
+relative error below 2^-17 (interface specification of release 1.1, section
+Reciprocal). ``rcp(1.0)`` is 0x3F7FFFC0, which is 1 - 2^-18, so a projective quad with
+q = 1 does not return s and t unchanged. The projected coordinate ``mul(s, rcp(q))`` is
+truncated once more, which adds a relative error below 2^-23. Over all 2^23 fractions
+the steps of the specification give a largest error of 4.61 x 10^-6 (2^-17.7) for
+``rcp``. The sum of the two errors therefore stays below 2^-17, and both pull the
+coordinate toward zero. A coordinate of at most 1 on a texture of 16,384 (2^14) texels
+is off by less than 2^14 x 2^-17 = 1/8 texel. With q = 1 the offset is about
+2^14 x 2^-18 = 1/16 texel. The error grows in proportion to the coordinate and to the
+texture size.
+
+In release 1.2 every reciprocal is one of the two FP32 values nearest 1/x and a power
+of two gives its reciprocal exactly, so cube coordinates now reach the face edges. At
+a face edge, where \|sc\| = \|ma\| and rcp(ma) is a normal number, the face-local
+coordinate is exactly 1.0 or +0 wherever ma times rcp(ma) comes to 1 or more. That
+holds for every power of two and for 4,192,094 of the 2^23 fractions of ma, about
+half. For the other fractions the coordinate stays one step inside the edge, at
+0x3F7FFFFF (1 - 2^-24) instead of 1.0 and at 0x33000000 or 0x33800000 (2^-25 or
+2^-24) instead of +0. Releases 1.0 and 1.1 never reached either edge. The direction
+(s, t, r) = (1.0, 1.0, 0.5), for example, lies on face +Y with sc = ma = 1.0, and its
+s coordinate is 0x3F800000 in release 1.2 against 0x3F7FFFE0 before. With sc = -ma it
+is +0 against 0x36000000. A texel address formed as floor(c x size) from a coordinate
+c = 1.0 equals the face size, so the texture unit must clamp it to the face's last
+texel.
 
 In the request format (interface specification, section Quad request), the four lowest
 bits of ``lod_bias`` (``req_data[53:50]``) never change a result. Every other term of

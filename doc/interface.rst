@@ -277,9 +277,13 @@ Arithmetic
 ----------
 
 FP32 is IEEE 754 single precision. Every rounding in the block is toward zero, except
-the last step of the reciprocal, which rounds to nearest. No step produces a denormal:
-a result whose biased exponent would be 0 or less becomes a zero with the sign that
-the exact result has. A value whose biased exponent would be 255 or more becomes an
+the last step of the reciprocal. That step rounds the 28-bit estimate A to 24 bits, to
+the nearer value and upward from a tie (A mod 16 = 8), not to even. Because A itself
+can fall short of the exact quotient, the result is one of the two FP32 values nearest
+1/x (a faithful rounding) and not always the nearest one. For example, x = 0x3F8009CD
+gives 0x3F7FEC67, where 0x3F7FEC68 is nearer to 1/x. No step produces a denormal: a
+result whose biased exponent would be 0 or less becomes a zero with the sign that the
+exact result has. A value whose biased exponent would be 255 or more becomes an
 infinity of that sign. The only NaN that the block produces is 0x7FC00000. The
 magnitude of an FP32 value means its bits 30:0 read as an unsigned integer, which
 orders every non-NaN value by size. A value with exponent field 0 is a zero.

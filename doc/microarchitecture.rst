@@ -153,6 +153,73 @@ passes through the iterators, the cube front, the replay stage, the reciprocal a
 the projection multipliers and the cube back, and the quad collector gathers the
 beats of a quad. The LOD unit then finishes the quad and pushes it to the East port.
 
+The table gives the register groups of the result path at ``LANES`` = 2. Edges are
+counted from the edge at which the iterator operand register takes a quad's first
+beat, and each row gives the edge at which its registers take the second beat, one
+edge behind the first. From edge 15 the cube back and the LOD unit run side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers
+     - Module
+   * - 0
+     - iterator operand register, first beat
+     - ``tcr_datapath``
+   * - 1
+     - iterator operand register, second beat
+     - ``tcr_datapath``
+   * - 2
+     - slope products
+     - ``tcr_plane_iter``
+   * - 3
+     - three-term sum and magnitude
+     - ``tcr_plane_iter``
+   * - 4
+     - FP32 values of s, t and r or q
+     - ``tcr_plane_iter``
+   * - 5
+     - hold register, with the cube front's faces and flags
+     - ``tcr_replay``
+   * - 6
+     - reciprocal array input register
+     - ``tcr_replay``
+   * - 7 to 11
+     - reciprocal stages 1 to 5
+     - ``tcr_recip``
+   * - 12
+     - partial products
+     - ``tcr_fp_mul``
+   * - 13
+     - final add
+     - ``tcr_fp_mul``
+   * - 14
+     - normalized products, which are the LOD inputs
+     - ``tcr_fp_mul``
+   * - 15
+     - clamp and fixed point, and the quad's LOD inputs
+     - ``tcr_cube_back``, ``tcr_quad_collect``
+   * - 16
+     - W = U + 2^30, and the LOD's exponent alignment
+     - ``tcr_cube_back``, ``tcr_lod``
+   * - 17
+     - face-local coordinates, and the LOD's differences
+     - ``tcr_cube_back``, ``tcr_lod``
+   * - 18
+     - the quad's result fields, and the larger level of each pair
+     - ``tcr_quad_collect``, ``tcr_lod``
+   * - 19
+     - ``lod``, with the result fields and tag beside it
+     - ``tcr_lod``, ``tcr_datapath``
+   * - 20
+     - output register (``res_valid``)
+     - ``tcr_east_port``
+
+With ``res_ready`` high, ``res_valid`` therefore rises 20 clocks after the iterator
+operand register takes the quad's first beat. Release 1.1, with four reciprocal
+stages, took 19.
+
 The replay stage holds the beat that left the cube front, with a flag for each pixel
 whose face differs from the reference face. If any flag is set and ``CTRL.SEAMLESS``
 of the quad is 1, the beat passes to the reciprocal array with its own values at the
@@ -161,6 +228,16 @@ stop, and then passes again with the reference face's operands for the flagged
 pixels. The flags are masked during that second clock, so a pixel is replayed once.
 The path from the face comparison to the array's input register is registered at
 both ends.
+
+Each replayed beat adds one clock to its quad's result path, because the beat passes
+the array twice and the beats behind it wait. With ``CTRL.SEAMLESS`` at 1, a quad
+replays its first beat when pixel 1 leaves the reference face and its second when
+pixel 2 or 3 does. A quad that spans faces with three pixels off the reference face
+passes both of its beats through the array twice, and with ``res_ready`` high its
+``res_valid`` rises 22 clocks after its first beat was taken, against 20 for a quad
+with no replay. The groups ahead of the replay stage, and the quads in them, also stop
+for each replayed beat of an earlier quad, and every group stops while ``adv`` is 0,
+so these figures hold for a quad that meets neither.
 
 Reciprocal array
 ----------------
@@ -260,8 +337,8 @@ A run over all 2^23 fractions gives the extremes.
    * - Largest v - A / 2^28
      - 1.0112 x 2^-28 (2^-27.98)
      - 0x0180F8
-   * - Largest \|N M - 2^47\| / M
-     - 0.5006 x 2^-24
+   * - Largest \|N M - 2^47\| / M, in units of the last place
+     - 0.500587
      - 0x0783B6
    * - Results that are the nearest FP32 value
      - 8,387,003 of 8,388,608 (99.981%)
@@ -307,11 +384,9 @@ carries the control fields and the multipliers' operands beside the array in
 deep. Release 1.1 had four stages, with the whole of M T and of T D' in one stage
 each.
 
-A result leaves the array five clocks after its operand is taken into the array
-input register. From the edge at which the iterator operand register takes a quad's
-first beat to the edge at which ``res_valid`` rises, with ``res_ready`` high, the
-result path takes 20 clocks, one more than release 1.1 took. Throughput and the
-coefficient read latency are unchanged.
+A result leaves the array five clocks after its operand is taken into the array input
+register, which makes the result path one clock longer than in release 1.1 (section
+Datapath). Throughput and the coefficient read latency are unchanged.
 
 A sixth stage, with the last product and its rounding add apart, adds 182 flops of
 control and operand pipe and about 40 flops in each lane. With it the fixed outline

@@ -56,7 +56,7 @@ Cube back (2 x LANES)                    yes        2,000      2,345       2,381
 Derivatives, quad collector and LOD      no         4,000      4,412       4,217
 East port                                no         1,500      1,455       1,454
 APB registers, crossings and resets      no         1,000      1,111       1,064
-Datapath stage registers, top level      no                    6,524       6,824
+Datapath stage registers, top level      partly                6,524       6,824
 Total                                               50,000     48,991      51,195
 =======================================  =========  =========  ==========  ==========
 
@@ -70,9 +70,14 @@ The two release columns count the cells of the netlist that ``make synth`` write
 from each release's RTL, grouped by the instance path of each cell. The last row
 holds the datapath's own stage registers and clock gates, and the inverters that
 the flat netlist keeps at the top after flops whose outputs cross a kept module.
-Release 1.2 adds the second Newton-Raphson step and a fifth stage to each lane's
-reciprocal (3,295 cells) and a fifth stage to the control and operand pipes beside
-the array (182 flops). Synthesis maps the whole design anew, so units whose RTL did
+Part of it scales with ``LANES``. The operands carried beside the reciprocal array
+(64 bits a lane in each of its five stages), the lane fields of the control pipes and
+the iterators' own copies of the quad position come to about 390 flops a lane, with
+the inverters after them. The iterator operand register, the quad's fields and the
+result register beside the LOD unit do not scale. Release 1.2 adds the second
+Newton-Raphson step and a fifth stage to the reciprocal of each lane (3,295 cells over
+both lanes) and a fifth stage to the control and operand pipes beside the array
+(182 flops). Synthesis maps the whole design anew, so units whose RTL did
 not change moved too, the operand buffer by 796 cells for 0.6% of its area and the
 write path by 6% of its area. The cell area grew from 7,317 to 7,791 um2, which puts the frozen
 outline at 53.7% utilization after scan replacement, against 52.1% for release 1.1.
