@@ -303,6 +303,12 @@ hold-report: $(FLOW_DIR)/final.odb flow/hold_report.tcl
 	$(PNR) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_report.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/hold_report.log; exit 1; }
 	cat $(FLOW_DIR)/reports/hold_buffers.rpt
 
+# worst setup paths of the reciprocal chain and the replay path on the extracted layout
+.PHONY: chain-report
+chain-report: $(FLOW_DIR)/final.odb flow/chain_report.tcl
+	$(PNR) flow/chain_report.tcl > $(FLOW_DIR)/logs/chain_report.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/chain_report.log; exit 1; }
+	grep '^chain ' $(FLOW_DIR)/logs/chain_report.log
+
 # the checks on the routed layout, as sign-off runs them
 .PHONY: layout-checks
 layout-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v
