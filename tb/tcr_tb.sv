@@ -1326,10 +1326,15 @@ module tcr_tb;
     for (int writes = 1; writes <= 2; writes++) begin
       write_ctrl(32'h0000_0800, 4'hF);
       if (writes == 2) write_ctrl(32'h0000_2000, 4'h3);
+      // Which request is accepted first after the reset depends on the result path's
+      // timing, and not every spanning quad tells the configurations apart, so the
+      // round is repeated until one that does comes first.
       sensitive = sensitive_first;
-      sensitive_traffic();
-      core_reset(writes == 1 ? 3 : period_ps / 2, 12, period_ps / 4);
-      drain();
+      for (int round = 0; round < 4 && sensitive_first == sensitive; round++) begin
+        sensitive_traffic();
+        core_reset(writes == 1 ? 3 : period_ps / 2, 12, period_ps / 4);
+        drain();
+      end
       check(sensitive_first > sensitive, "bench: first request after the core reset insensitive to CTRL");
       settle();
       expect_read(ADDR_CTRL, ctrl_shadow, 1'b0, "CTRL after the core reset");
