@@ -67,9 +67,17 @@ switch $::env(PART) {
         set width [um [$core dx]]
         set height [um [$core dy]]
         set utilization [expr {100.0 * ($cells + $taps + $macros) / ($width * $height)}]
-        judge [expr {abs($utilization - 52.0) <= 2.0}] [format \
-            "utilization %.2f%% in %s, cells %.1f, taps %.1f and macros %.1f um2 over a %.3f x %.3f um core, target 52%% +- 2 points" \
-            $utilization $stage $cells $taps $macros $width $height]
+        # The 52% target holds at RTL freeze, which fixed the outline. A later netlist
+        # is held to that outline, and its utilization is a figure, not a target.
+        if {$::env(CORE_WIDTH) eq ""} {
+            judge [expr {abs($utilization - 52.0) <= 2.0}] [format \
+                "utilization %.2f%% in %s, cells %.1f, taps %.1f and macros %.1f um2 over a %.3f x %.3f um core, target 52%% +- 2 points" \
+                $utilization $stage $cells $taps $macros $width $height]
+        } else {
+            judge [expr {abs($width - $::env(CORE_WIDTH)) < 0.001 && abs($height - $::env(CORE_HEIGHT)) < 0.001}] [format \
+                "core %.3f x %.3f um, the outline frozen at RTL freeze (%s x %s um, 52%% then), filled to %.2f%% by cells %.1f, taps %.1f and macros %.1f um2 in %s" \
+                $width $height $::env(CORE_WIDTH) $::env(CORE_HEIGHT) $utilization $cells $taps $macros $stage]
+        }
         set aspect [expr {$width / $height}]
         judge [expr {abs($aspect - 1.6) <= 0.016}] [format "core aspect %.3f, target 1.6 +- 1%%" $aspect]
     }
