@@ -21,7 +21,10 @@ $(SYNTH_DIR)/$(TOP).v: $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.t
 	cat $(SYNTH_DIR)/summary.txt $(SYNTH_DIR)/worst_stages.txt
 
 # simulation
+# SIM_RTL and SIM_DIR can name a changed copy of the RTL and a folder of its own for the
+# testbench, latency and reciprocal runs, as make sim-recip-mutants uses them.
 SIM_DIR := $(BUILD)/sim
+SIM_RTL := $(RTL_FILES)
 SIM_THREADS := 4
 bench = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print($(1))')
 BENCH_TOP := $(call bench,bench["top"])
@@ -46,18 +49,18 @@ sim-%: $(SIM_DIR)/bench_%.log
 # every run carries the crossing checker, whose closing lines show that it was bound
 crossing_ran = grep -q '^crossings core:' $(1) && grep -q '^crossings apb:' $(1)
 
-$(SIM_DIR)/bench_%.log: $(RTL_FILES) $(CROSSING_FILES) $(BENCH_FILES) design.json
+$(SIM_DIR)/bench_%.log: $(SIM_RTL) $(CROSSING_FILES) $(BENCH_FILES) design.json
 	mkdir -p $(SIM_DIR)
-	$(call run_poppy,--top $(BENCH_TOP) $(RTL_FILES) $(CROSSING_FILES) $(BENCH_FILES) $(call bench_plusargs,$*))
+	$(call run_poppy,--top $(BENCH_TOP) $(SIM_RTL) $(CROSSING_FILES) $(BENCH_FILES) $(call bench_plusargs,$*))
 	$(call crossing_ran,$@) || { echo "$@: no lines from the crossing checker"; rm -f $@; exit 1; }
 
 LATENCY_FILES := $(filter-out tb/$(BENCH_TOP).sv,$(BENCH_FILES)) tb/tcr_latency_tb.sv
 
 sim-latency: $(SIM_DIR)/latency.log
 
-$(SIM_DIR)/latency.log: $(RTL_FILES) $(LATENCY_FILES)
+$(SIM_DIR)/latency.log: $(SIM_RTL) $(LATENCY_FILES)
 	mkdir -p $(SIM_DIR)
-	$(call run_poppy,--top tcr_latency_tb $(RTL_FILES) $(LATENCY_FILES))
+	$(call run_poppy,--top tcr_latency_tb $(SIM_RTL) $(LATENCY_FILES))
 	tail -5 $@
 
 # the reciprocal unit alone, against the model and exact division
@@ -67,9 +70,9 @@ RECIP_PLUSARGS ?=
 
 sim-recip: $(SIM_DIR)/recip.log
 
-$(SIM_DIR)/recip.log: $(RTL_FILES) $(RECIP_FILES)
+$(SIM_DIR)/recip.log: $(SIM_RTL) $(RECIP_FILES)
 	mkdir -p $(SIM_DIR)
-	$(call run_poppy,--top tcr_recip_tb $(RTL_FILES) $(RECIP_FILES) $(RECIP_PLUSARGS))
+	$(call run_poppy,--top tcr_recip_tb $(SIM_RTL) $(RECIP_FILES) $(RECIP_PLUSARGS))
 	grep -E '^(latency|rcp_|RECIP)' $@
 
 # every testbench run again with a random extra edge in each synchronizer
