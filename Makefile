@@ -209,6 +209,18 @@ sim-crossing-mutants:
 	python3 tests/crossings/run_mutants.py --table tests/cases/crossing_mutants.tsv --rtl "$(RTL_FILES)" \
 	  --out $(BUILD)/crossings $(CROSSING_MUTANTS)
 
+# Changed copies of the reciprocal array and its pipe run in build/recip_mutants through
+# the testbench runs that send projective and cube quads and through the reciprocal unit
+# run. A copy passes only when every run named for it in the table fails, and the unchanged
+# copy only when every run passes. Each copy simulates on one thread, four copies at a time.
+RECIP_MUTANTS ?=
+RECIP_MUTANT_RUNS := modes cube special,projective_exact workload random recip
+
+.PHONY: sim-recip-mutants
+sim-recip-mutants:
+	python3 tests/crossings/run_mutants.py --table tests/cases/recip_mutants.tsv --rtl "$(RTL_FILES)" \
+	  --runs "$(RECIP_MUTANT_RUNS)" --jobs $(SIM_THREADS) --out $(BUILD)/recip_mutants $(RECIP_MUTANTS)
+
 # project checks
 # Each check judges what is built and never rebuilds the layout. Every item prints one
 # line with PASS or FAIL and its figure.

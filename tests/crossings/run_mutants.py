@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import concurrent.futures
 import csv
 import pathlib
 import re
@@ -25,7 +26,7 @@ def load(table):
     return mutants
 
 
-def run(name, mutant, rtl_files, out):
+def run(name, mutant, rtl_files, out, judged_runs):
     folder = out / name
     shutil.rmtree(folder, ignore_errors=True)
     copy = folder / "rtl"
@@ -41,8 +42,11 @@ def run(name, mutant, rtl_files, out):
             return False, f"{file} does not hold exactly one '{original.strip()}'"
         target.write_text(text.replace(original, changed))
 
-    runs = folder / "runs"
     copied = " ".join(str(copy / pathlib.Path(path).name) for path in rtl_files)
+    if judged_runs:
+        return judge_runs(mutant, copied, folder, judged_runs)
+
+    runs = folder / "runs"
     command = ["make", "--no-print-directory", "sim-jitter", f"JITTER_RTL={copied}", f"JITTER_DIR={runs}"]
     result = subprocess.run(command + mutant["options"], capture_output=True, text=True)
     (folder / "sim-jitter.out").write_text(result.stdout + result.stderr)
@@ -76,13 +80,51 @@ def run(name, mutant, rtl_files, out):
     return True, f"caught in {len(caught)} of {len(logs)} runs ({where}); runs by assertion: {labels}"
 
 
+# A run catches the mutant when it ends with its own failing verdict. A run that ends
+# with neither verdict, such as a copy that does not compile, fails the mutant.
+def judge_runs(mutant, copied, folder, runs):
+    sim = folder / "sim"
+    targets = [f"sim-{name}" for name in runs]
+    # each copy simulates on one thread, so that --jobs bounds the threads in use
+    command = ["make", "-k", "--no-print-directory", f"SIM_RTL={copied}", f"SIM_DIR={sim}", "SIM_THREADS=1"]
+    result = subprocess.run(command + targets + mutant["options"], capture_output=True, text=True)
+    (folder / "make.out").write_text(result.stdout + result.stderr)
+
+    caught = []
+    passed = []
+    for name in runs:
+        log = sim / ("recip.log" if name == "recip" else f"bench_{name}.log")
+        partial = log.with_name(log.name + ".run")
+        verdict = "RECIP FAIL" if name == "recip" else "BENCH FAIL"
+        if log.exists():
+            passed.append(name)
+        elif partial.exists() and verdict in partial.read_text():
+            caught.append(name)
+        else:
+            return False, f"run {name} ended without a verdict, see {folder / 'make.out'}"
+
+    if mutant["caught_by"] == ["none"]:
+        if caught:
+            return False, f"runs failed: {' '.join(caught)}"
+        return True, f"every run passed ({' '.join(passed)})"
+
+    missing = [name for name in mutant["caught_by"] if name not in caught]
+    if not caught or missing:
+        return False, f"not caught by {' '.join(missing) or 'any run'}; caught by {' '.join(caught) or 'none'}"
+    return True, f"caught by {' '.join(caught)}; passed {' '.join(passed) or 'none'}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--runs", default="", help="testbench runs, and recip for the reciprocal unit run, "
+                        "each judged alone in place of make sim-jitter")
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    kind = pathlib.Path(args.table).stem.removesuffix("_mutants")
 
     mutants = load(args.table)
     names = args.names or list(mutants)
@@ -92,11 +134,13 @@ def main():
 
     passed = 0
     failed = 0
-    for name in names:
-        ok, detail = run(name, mutants[name], args.rtl.split(), pathlib.Path(args.out))
-        print(f"crossing mutant {name}: {'PASS' if ok else 'FAIL'}, {detail}", flush=True)
-        passed += ok
-        failed += not ok
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = pool.map(lambda name: run(name, mutants[name], args.rtl.split(), pathlib.Path(args.out),
+                                             args.runs.split()), names)
+        for name, (ok, detail) in zip(names, outcomes):
+            print(f"{kind} mutant {name}: {'PASS' if ok else 'FAIL'}, {detail}", flush=True)
+            passed += ok
+            failed += not ok
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
