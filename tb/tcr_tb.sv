@@ -1791,6 +1791,12 @@ module tcr_tb;
     logic [95:0] negative_zero;
     logic [95:0] huge;
     logic [95:0] least_normal;
+    logic [22:0] exact_floor_fractions [33] = '{
+        23'h124910, 23'h124950, 23'h12765C, 23'h1C9500, 23'h44B400, 23'h4CCC90, 23'h017000, 23'h03D000,
+        23'h0AF000, 23'h0F1000, 23'h11B000, 23'h14D340, 23'h165000, 23'h189626, 23'h199000, 23'h1FB000,
+        23'h205000, 23'h28D000, 23'h31F000, 23'h37F000, 23'h4D5000, 23'h527000, 23'h5BB000, 23'h607000,
+        23'h679000, 23'h6E7000, 23'h72D000, 23'h7C1000, 23'h7D3500, 23'h7FF000, 23'h7FFFEF, 23'h031A60,
+        23'h400600};
     int x0;
     int y0;
     zero = '0;
@@ -1858,6 +1864,20 @@ module tcr_tb;
       add_case(random_entry(), random_entry(), zero,
                constant_entry({1'($urandom), 8'($urandom_range(1, 254)), 23'($urandom)}), 1, $urandom_range(0, 15), 0);
     end
+
+    // Divisors whose last bit turns on an exact floor of the reciprocal's steps: the low 11
+    // bits of M T are zero and D' one lower would change N, or the low 12 bits of E are zero
+    // and floor(E / 2^12) one lower would change N, or they are 2^11 and one higher would.
+    // These are all such fractions of the 2^23.
+    foreach (exact_floor_fractions[index]) begin
+      add_case(one, random_entry(), zero,
+               constant_entry({1'($urandom), 8'($urandom_range(1, 252)), exact_floor_fractions[index]}), 1, 5, 0);
+    end
+
+    // reciprocals with a biased exponent of 0, and the negative infinity
+    add_case(one, two, zero, constant_entry(32'h7F00_0000), 1, 5, 0);
+    add_case(one, two, zero, constant_entry(32'hFEC0_0001), 1, 5, 0);
+    add_case(one, two, zero, negative_infinity, 1, 5, 0);
 
     // cube selection
     add_case(zero, zero, zero, zero, 2, 5, 0);
