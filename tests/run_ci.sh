@@ -52,6 +52,7 @@ run reciprocal_unit make sim-recip
 run synchronizer_jitter make sim-jitter
 run crossing_checker make sim
 run crossing_mutant_103 make sim-crossing-mutants CROSSING_MUTANTS=snap_take_103
+run reciprocal_mutants make sim-recip-mutants
 run signoff_function signoff_function
 run mutant20_proof make prove-mutant20
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def
