@@ -89,6 +89,8 @@ def judge_runs(mutant, copied, folder, runs):
     command = ["make", "-k", "--no-print-directory", f"SIM_RTL={copied}", f"SIM_DIR={sim}", "SIM_THREADS=1"]
     result = subprocess.run(command + targets + mutant["options"], capture_output=True, text=True)
     (folder / "make.out").write_text(result.stdout + result.stderr)
+    # the compiled copy takes about 60 MB and is never run again
+    shutil.rmtree(sim / "cache", ignore_errors=True)
 
     caught = []
     passed = []
