@@ -18,7 +18,55 @@ power and IR drop are taken from sign-off's own reports of that run. Timing is a
 sign-off's extraction of the routed database. The few figures that sign-off does not
 report, such as the arrival at the SRAM clock pins, were measured on the same database
 with the same extraction and constraints. Coordinates are in um from the lower-left
-corner of the die.
+corner of the die. Sections Release 1.2 and Release 1.1 give what those releases
+change, with the figures of their own release runs.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit b4efc52, run release-1.2) is a new layout of the block from
+its RTL, at the outline, pins and pin order of releases 1.0 and 1.1. For the chip:
+
+- Pins, outline and the abstract LEF are unchanged: the committed LEF and the pin
+  order rebuild equal, and sign-off's frozen check held ports, pins, pin order and
+  outline to the rebuilt release 1.0 layout. The power grid, its M8 and M9 straps and
+  the supply pins are built by the same script as in release 1.0.
+- Results: every reciprocal is now one of the two FP32 values nearest 1/x, and a power
+  of two gives its reciprocal exactly (interface specification, section Reciprocal).
+  The s and t of a projective quad therefore change in their last bits, and with
+  q = 1 they come back unchanged, with q a power of two exactly scaled. The face-local
+  coordinates of cube quads change the same way and can now reach 0.0 and 1.0 exactly
+  at a face edge (section Known limits). Nothing else at the ports changes.
+- Latency: the reciprocal array has five stages instead of four, so a quad's result
+  reaches ``res_valid`` one clock later: 20 clocks after the iterator operand register
+  takes the quad's first beat, 22 for a quad whose two beats are both replayed
+  (microarchitecture, section Datapath). Throughput is unchanged, one quad every two
+  clocks and four for a quad that spans faces, and the East port stays valid/ready.
+- ``ERR`` and ``CTRL`` writes over a core reset have two outcomes (interface
+  specification, section APB registers); the hardware is that of release 1.1.
+- Liberty models: the SS model's margins against the port budgets are, inputs and then
+  outputs, west +82.2 and +258.2 ps (release 1.1: +145.1 and +257.2), north +79.8 and
+  +170.5 ps (+103.9 and +177.8), east +201.2 and +206.3 ps (+225.8 and +262.8), scan
+  ports on ``clk`` +271.3 and +232.6 ps (+294.1 and +246.1), and APB +4,289.0 and
+  +4,348.4 ps (+3,990.8 and +4,388.2). The mean insertion delay in the models' headers
+  is 234.4 ps for ``clk`` at SS (230.2) and 143.6 ps at FF (139.8).
+- Timing, clock arrival, power and IR drop (run release-1.2): setup +33.7 ps at SS and
+  hold +5.6 ps at FF in ``func``, hold +6.7 ps at FF in ``shift``; ``clk`` insertion
+  253.0 to 273.5 ps at SS with 20.4 ps of skew after the tree, and the port registers
+  within 7.0 ps of the mean arrival at SS and 12.4 ps at FF; 60.2 mW on the sustained
+  workload at TT; 1.26% of static drop (8.79 mV). These supersede the release 1.0
+  figures of the tables below.
+- Spare cells for a metal-only fix: 46 clusters of twelve cells, each two NAND2x1, two
+  NOR2x1, two INVx1, one BUFx2, one AOI21x1, one OAI21x1, one AO22x1 and two
+  DFFHQNx1, all RVT, with every input on the cluster's own TIELOx1 (``spare_N_low``).
+  The kit has no 2:1 multiplexer cell; AO22x1 with one of the inverters forms one.
+  They stand at the logic centroid of each region of the core, 20 clusters in the
+  central channel, 19 in the east region and 7 in the pin channels, and
+  ``reports/spares.rpt`` of the layout build lists every cell with its place. A fix
+  that needs new logic can use them by changing metal and vias only: disconnect the
+  inputs from the tie net and wire them to the nets of the fix. The spare flops have
+  their clock on the tie net too, so a flop taken into use must be joined to a leaf of
+  the clock tree nearby, whose skew the fix must then check.
 
 Release 1.1
 -----------
@@ -759,6 +807,10 @@ budget, and of these only the two resets have arcs (section Resets).
 
 Status
 ------
+
+A clean rebuild of the release 1.2 commit b4efc52 gave SIGNOFF PASS in both modes at
+SS, TT and FF (run release-1.2), with the frozen check judged and the 32 project checks
+passed. For release 1.0:
 
 A clean rebuild of the release commit 6fe75b7 gave SIGNOFF PASS in both modes at SS,
 TT and FF (run release-1.0). All 29 applicable sign-off checks passed, the rebuilt

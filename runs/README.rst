@@ -3,7 +3,7 @@ Run records
 
 Each row is a run that decided something. `freeze <freeze.rst>`_ records the RTL freeze and its outline.
 Releases are named by their commits: tags do not travel with clones of this repository.
-Release 1.0 is commit 6fe75b7 and release 1.1 commit 4c2ce36. Timing is at the slow corner with 5%
+Release 1.0 is commit 6fe75b7, release 1.1 commit 4c2ce36 and release 1.2 commit b4efc52. Timing is at the slow corner with 5%
 derates and the uncertainty; before the clock tree the clocks are ideal.
 
 .. list-table::
@@ -128,7 +128,7 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 8,984
    * - `drc-1 <drc-1.rst>`_
      - 2a4cbee
-     - sign-off DRC, 16 seeded draws, and the own check of the 113 others
+     - sign-off DRC, 16 seeded draws (232 of 345 windows); the project's check of the 113 others was later removed
      - n/a
      - n/a
      - n/a
@@ -146,7 +146,7 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 8,984
    * - `drc-2 <drc-2.rst>`_
      - d0e0206
-     - sign-off DRC, 24 more seeded draws (315 of 345 windows), and the own check of the 30 others
+     - sign-off DRC, 24 more seeded draws (315 of 345 windows); the project's check of the 30 others was later removed
      - n/a
      - n/a
      - n/a
@@ -162,3 +162,30 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - not routed
      - n/a
      - 8,646 before repair
+   * - `route-3 <route-3.rst>`_
+     - 9391c9c
+     - GDS, the release 1.2 layout at the released pins and outline
+     - +33.7 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 9,469
+   * - `release-1.2 <release-1.2.rst>`_
+     - b4efc52
+     - full sign-off with --release, PASS
+     - +33.7
+     - 0
+     - +5.6 (FF, func), +6.7 (FF, shift)
+     - 0
+     - 0
+     - 9,469
+   * - `drc-3 <drc-3.rst>`_
+     - b4efc52
+     - sign-off DRC, seeds 1 to 58 in order (283 of 345 windows, 82.0%; nine in ten not reached)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a

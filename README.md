@@ -10,83 +10,89 @@ so one quad leaves every two clocks.
 
 ![Routed layout](doc/images/tcr_routed.png)
 
-The picture shows the routed and filled layout of release 1.1 (run release-1.1, drawn
-from the patched layout of run eco-1, whose DEF equals the release rebuild's): the two
-macro rows against the north and south edges with their pin channels, the logic in the
-central channel and the east region, the signal wires on M2 to M7 and the fill cells.
+The picture shows the routed and filled layout of release 1.2 (run route-3, which the
+release run rebuilt equal): the two macro rows against the north and south edges with
+their pin channels, the logic in the central channel and the east region, the signal
+wires on M2 to M7 and the fill cells.
 
 ## Status
 
-Release 1.1 is commit 4c2ce36, a functional ECO on the routed database of release 1.0
-(commit 6fe75b7). Tags do not travel with this repository, so both releases are named
-by their commits. A clean rebuild of commit 4c2ce36 by `make signoff SIGNOFF_FLAGS=--release`
-gave **SIGNOFF PASS** in both modes at SS, TT and FF, with the frozen check judged
-against the rebuilt release 1.0 layout, the committed hand-off views rebuilt equal and
-the 32 project checks of release 1.0 passed (run release-1.1, runs/release-1.1.rst).
-That run also passed 113 items of a project DRC of the windows that sign-off's draws
-had left, which has since been removed as a copy of sign-off's check and no longer
-counts (see Open). The figures
-of the record (runs/signoff.csv) were written from the same layout beforehand by
-`--only` runs, because sign-off refuses `--record` in a release run.
+Release 1.2 is commit b4efc52. A clean rebuild of it by
+`make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** in both modes at SS, TT
+and FF, with the frozen check judged against the rebuilt release 1.0 layout, the
+committed views rebuilt equal and all project checks passed (run release-1.2,
+runs/release-1.2.rst). The record (runs/signoff.csv) was written from the same layout
+beforehand by `--only ... --record` runs, because sign-off refuses `--record` in a
+release run.
 
-What 1.1 changes: the core neither takes nor acknowledges a snapshot while a core reset
-is reported, so a snapshot read that overlaps a short core reset can no longer load a
-copy that the core took again after the reset (design review, row F1). The RTL change
-is commit 11ec232; `make release-1.0` rebuilds release 1.0 from its commit, and the ECO
-stage (`eco/`, run eco-1) puts the changed logic into that routed database: 2 cells
-added, 2 removed, none moved or resized, 6 nets rerouted. Pins, outline, placement of
-every other cell and the clock tree are those of release 1.0; sign-off's frozen check
-holds them.
+What 1.2 changes:
 
-Release 1.0 is commit 6fe75b7, signed off by a clean rebuild in run release-1.0
-(runs/release-1.0.rst); its figures are in that record and in run signoff-5.
+- The reciprocal is within one unit in the last place: every result is one of the two
+  FP32 values nearest 1/x, and a power of two gives its reciprocal exactly, so
+  `rcp(1.0)` = 1.0 and a projective quad with q = 1 returns s and t unchanged. A
+  second Newton-Raphson step from the residual and a rounding add follow the 1.1
+  estimate, in a fifth stage of the array (interface specification, section
+  Reciprocal; microarchitecture, section Reciprocal array). Results of projective and
+  cube quads change, and a quad's result leaves one clock later (20 clocks from the
+  iterator operand register to `res_valid`, 22 for a quad that spans faces).
+- A write to `ERR` or `CTRL` over a core reset has two outcomes, as a snapshot read
+  has (design review, row F2); the RTL of this part is that of 1.1.
+- The block was laid out anew at the pins, pin order and outline of releases 1.0 and
+  1.1, which sign-off's frozen check holds, with the coefficient pins' buffers placed
+  under the pins and 46 clusters of spare cells for a metal-only fix (run route-3).
+  The abstract LEF and the pin order are unchanged; the Liberty models change.
+
+Releases 1.1 (commit 4c2ce36, run release-1.1) and 1.0 (commit 6fe75b7, run
+release-1.0) are rebuilt from their own commits: a clean checkout of either and
+`make signoff SIGNOFF_FLAGS=--release` rebuilds and signs it off as recorded. This
+tree rebuilds release 1.0's layout (`make release-1.0`) only as the start of the frozen
+check. Tags do not travel with this repository, so releases are named by commits.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +34.8 ps (func, SS) | release-1.1 |
-| Hold, both modes, SS/TT/FF | slack ≥ 0 | +7.9 ps (func and shift, FF) | release-1.1 |
-| Setup margin kept (plan) | ≥ 20 ps at SS | +34.8 ps | release-1.1 |
-| Hold margin kept (plan) | ≥ 5 ps at FF | +7.9 ps | release-1.1 |
-| Clock insertion delay, clk, SS | ≤ 350 ps | 248.7 to 270.6 ps | release-1.1, clock report (the clock tree is release 1.0's) |
-| Clock skew, clk, SS | ≤ 80 ps | 21.9 ps | release-1.1, clock report |
-| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.1 ps at SS, 6.6 ps at FF | release-1.1, clock report |
-| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | release-1.1, latency test |
-| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | release-1.1, bench workload |
-| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | release-1.1, bench workload |
-| SLVT share of cells | ≤ 32% | 8.81% of the routed layout's 57,874 logic cells | release-1.1, design report |
+| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +33.7 ps (func, SS) | release-1.2 |
+| Hold, both modes, SS/TT/FF | slack ≥ 0 | +5.6 ps (func, FF), +6.7 ps (shift, FF) | release-1.2 |
+| Setup margin kept (plan) | ≥ 20 ps at SS | +33.7 ps | release-1.2 |
+| Hold margin kept (plan) | ≥ 5 ps at FF | +5.6 ps | release-1.2 |
+| Clock insertion delay, clk, SS | ≤ 350 ps | 253.0 to 273.5 ps | release-1.2, clock report |
+| Clock skew, clk, SS | ≤ 80 ps | 20.4 ps | release-1.2, clock report |
+| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.0 ps at SS, 12.4 ps at FF | release-1.2, clock report |
+| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | release-1.2, latency test |
+| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | release-1.2, bench workload |
+| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | release-1.2, bench workload |
+| SLVT share of cells | ≤ 32% | 9.96% of the routed layout's 60,487 logic cells | release-1.2, design report |
 | Utilization at RTL freeze, 1.6:1 | 52% | 52.02%, aspect 1.600 | place-1 |
-| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | release-1.1 |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | release-1.1 |
-| Static IR drop per rail | ≤ 2% | 1.11% (7.80 mV) | release-1.1 |
-| Cells | about 50,000 (ceiling 100,000) | 48,991 synthesized from the 1.1 RTL, 57,874 in the layout | release-1.1 |
+| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | release-1.2 |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | release-1.2 |
+| Static IR drop per rail | ≤ 2% | 1.26% (8.79 mV) | release-1.2 |
+| Cells | about 50,000 (ceiling 100,000) | 51,195 synthesized, 60,487 in the layout | release-1.2 |
+| Reciprocal (interface specification) | one of the two nearest values | 85,596,179 of 85,596,179 normal results within one unit in the last place; 152,831,264 results equal to the model | reciprocal unit run of CI on b4efc52 (runs/release-1.2.rst) |
 
 The outline, frozen with the RTL: core 225.504 × 140.940 um, die 227.664 × 143.100 um.
-Power on the sustained workload is 58.4 mW at TT, 31.0 mW of it in the macros, whose
-figures are the specification's assumption. Every path through a macro rests on the
-kit's typical-only SRAM view with a 10% derate, so those figures are estimates. The
-synthesized cell count is that of a fresh synthesis of the 1.1 RTL, which maps some
-units differently; the layout keeps release 1.0's cells but for the ECO's two.
+The 1.2 netlist fills it to 54.16% with taps (52% at RTL freeze); the design report
+now holds a netlist after the freeze to the frozen outline and gives its utilization
+as a figure. Power on the sustained workload is 60.2 mW at TT, 31.0 mW of it in the
+macros, whose figures are the specification's assumption. Every path through a macro
+rests on the kit's typical-only SRAM view with a 10% derate, so those figures are
+estimates.
 
 ### Closed
 
-- Timing in both modes at SS, TT and FF after extraction, with 5 ps of hold at FF
-  and 20 ps of setup at SS kept by the ECO stage (runs/route-2.rst, doc/plan.rst), and
-  kept by the functional ECO of 1.1 (run eco-1: the flow's slack before and after the
-  patch is the same in every mode and corner).
-- The hand-off views: GDS, abstract LEF with M8 open between the block's straps and
-  the M9 supply pins clear, Liberty models at SS and FF with the port budgets in their
-  header, netlists, SPEF, SDC and the pin order. The small ones are committed in
-  `views/` and sign-off compares them with the clean rebuild. The integration notes
-  (doc/integration.rst) carry the figures of run release-1.0, and those that 1.1
-  changes with the figures of run release-1.1.
-- Release 1.0's crossing fault: a snapshot read that overlaps a core reset shorter than
-  about two `pclk` periods could load a copy that the core took again after the reset,
-  as little as 0.8 ns before the APB side loaded it, because the take did not wait for
-  the reset report (`x_core_down`). Testbench run `snapshot_reset` (284 reads with
-  `rst_n` falling at many phases, resets shorter and longer than two `pclk` periods,
-  with and without the synchronizers' extra edge) fails on the release 1.0 RTL
-  (`snapshot_acknowledged`, `snapshot_steady`) and passes on 1.1 in `make test`; the
-  changed lines' mutants are in `make sim-crossing-mutants` (design review, row F1).
+- The reciprocal of releases 1.0 and 1.1, whose relative error was below 2^-17 and
+  which gave `rcp(1.0)` = 0x3F7FFFC0, so that a projective quad with q = 1 did not
+  return s and t unchanged (up to 1/8 texel at 16,384 texels). The reciprocal unit run
+  (`make sim-recip`) checks every fraction of the exponents 0, 1, 2, 126, 127, 128, 253,
+  254 and 255 in both signs, and 4,096 of every other exponent, against the model and
+  against exact division (`rcp_within_ulp`, `rcp_power_of_two`); testbench run
+  `projective_exact` sends quads with q = 1 and q a power of two and checks that s and
+  t come back unchanged or exactly scaled. Both failed on the 1.1 RTL (commit
+  99c1e03: `rcp_model`, `rcp_within_ulp`, `rcp_power_of_two`, and 3,784 of 3,840
+  coordinates) and pass on 1.2 in `make test`. The 25 mutants of the changed lines in
+  `tests/cases/recip_mutants.tsv` are each caught (`make sim-recip-mutants`, in
+  `make test`), 24 of them by the top-level testbench, after run `special` gained the
+  33 divisors whose reciprocal turns on an exact floor; sign-off's mutant check passes.
+  The design review of the change found five faults of low severity in the
+  documents, C1 to C5, each fixed (doc/design_review.rst).
 - Release 1.1's `ERR` write race: an `ERR` write during which `rst_n` falls can end
   without an error up to the fourth `pclk` edge after the fall (32.7 ns, the fifth
   with a synchronizer's extra edge), when the APB side sees the core's acknowledge of
@@ -94,42 +100,54 @@ units differently; the layout keeps release 1.0's cells but for the ECO's two.
   An APB side that learns of the reset through a synchronizer cannot see a fall in
   the last few `pclk` periods of a write in time, so the specification now gives a
   write to `ERR` or `CTRL` over a core reset two outcomes: as if it had started in
-  reset, or without an error by that fifth edge. The core reset clears `ERR` in both,
-  and the RTL and layout of 1.1 are unchanged.
+  reset, or without an error by that fifth edge. The core reset clears `ERR` in both.
   Testbench run `snapshot_reset`, after its reads, sweeps 284 `ERR` writes the same
   way and then 64 `CTRL` writes. Its check `err_in_reset` failed the old rule in 112
   of 244 writes on commit 99c1e03 and passes the restated one in `make test`; two
   changed copies of the APB side fail it in `make sim-crossing-mutants` (design
   review, row F2).
+- The project's own DRC of the windows that sign-off's draws left (`make
+  drc-windows`) was a copy of a sign-off check and has been removed.
+- Timing in both modes at SS, TT and FF after extraction, with 5 ps of hold at FF
+  and 20 ps of setup at SS kept by the ECO stage (doc/plan.rst, runs/route-2.rst).
+- The hand-off views: GDS, abstract LEF with M8 open between the block's straps and
+  the M9 supply pins clear, Liberty models at SS and FF with the port budgets in their
+  header, netlists, SPEF, SDC and the pin order. The small ones are committed in
+  `views/` and sign-off compares them with the clean rebuild. The integration notes
+  (doc/integration.rst) carry the figures of run release-1.0 and, in their section on
+  release 1.2, those that 1.2 changes, from run release-1.2.
+- Release 1.0's crossing fault (design review, row F1), fixed in release 1.1 and kept.
 
 ### Open
 
 Nothing stands in `signoff/pending`, since every sign-off check passes. These are known
 and not changed in this release:
 
-- DRC of the 1.1 layout: 315 of its 345 windows were checked by sign-off's recorded
-  draws, and these 30 were never checked by any of them. Forty seeded draws of
-  sign-off's DRC (16 in run drc-1, 24 more in run drc-2, whose seeds were picked for
-  the windows they add) found no judged marker, and `runs/drc_draws.txt` records their
-  windows. The release run's own draw of 69 windows is not in the record. The windows
-  never checked, by column from the west and row from the south (9.9 by 9.54 um each):
+- DRC of the 1.2 layout, nine in ten windows drawn: not reached. Sign-off's DRC drawn
+  with seeds 1 to 58 in order (run drc-3) checked 283 of the 345 windows (82.0%), every
+  draw with no judged marker, against the 311 that nine in ten needs; the draws were
+  stopped when the session's time ran out, and the release run's own draw added no
+  window. `runs/drc_draws_1.2.txt` records them, and
+  `python3 flow/drc_drawn.py --draws runs/drc_draws_1.2.txt` lists the 62 windows that
+  no draw checked (column from the west, row from the south, 9.9 by 9.54 um each):
 
   | Share under macros | Windows |
   |---|---|
-  | 90% or more (12) | (4, 1), (5, 1), (8, 1), (5, 2), (1, 3), (4, 12), (9, 12), (12, 12), (13, 12), (1, 13), (8, 13), (13, 13) |
-  | 10% to 90% (10) | (0, 0), (9, 0), (13, 0), (0, 2), (16, 2), (3, 11), (16, 13), (12, 14), (13, 14), (16, 14) |
-  | under 10% (8) | (17, 0), (20, 3), (0, 5), (1, 5), (0, 9), (2, 9), (18, 14), (20, 14) |
+  | 90% or more (23) | (5, 1), (8, 1), (9, 1), (12, 1), (1, 3), (8, 3), (13, 3), (1, 11), (4, 11), (9, 11), (12, 11), (13, 11), (1, 12), (4, 12), (5, 12), (8, 12), (12, 12), (13, 12), (1, 13), (5, 13), (9, 13), (12, 13), (13, 13) |
+  | 10% to 90% (21) | (0, 0), (1, 0), (4, 0), (9, 0), (13, 0), (16, 1), (0, 2), (14, 2), (16, 2), (16, 3), (0, 4), (1, 4), (0, 11), (3, 11), (16, 12), (16, 13), (0, 14), (1, 14), (4, 14), (5, 14), (12, 14) |
+  | under 10% (18) | (17, 0), (15, 1), (22, 1), (0, 5), (1, 5), (2, 5), (0, 6), (1, 6), (16, 7), (0, 8), (0, 9), (1, 9), (2, 9), (11, 11), (22, 12), (22, 13), (20, 14), (22, 14) |
 
-  `python3 flow/drc_drawn.py --draws runs/drc_draws.txt` lists them from the record,
-  and the shares are those of the map in run drc-2.
+- DRC of the 1.1 layout: 315 of its 345 windows were checked by sign-off's recorded
+  draws (runs drc-1 and drc-2, `runs/drc_draws.txt`), and 30 were never checked by any
+  of them; runs/release-1.1.rst lists them.
 
-- The specification's reciprocal has a relative error below 2^-17 and gives
-  `rcp(1.0)` = 0x3F7FFFC0, so a projective quad with q = 1 does not return s and t
-  unchanged; at 16,384 texels the error is up to 1/8 texel (doc/integration.rst).
 - The four lowest bits of `lod_bias` never change a result.
-- The global route is fullest (99 to 100% of the horizontal capacity) over the north
-  bank under the coefficient pins; both routers end without a violation
-  (runs/route-2.rst, doc/images/tcr_congestion.png).
+- The global route over the north bank under the coefficient pins: the coefficient
+  port nets no longer cross it (M6 use 70%, against 76% in releases 1.0 and 1.1, run
+  route-3), but the banks' write data and address still fill single M6 gcells at the
+  far ends of the macro rows, and the fullest tiles of the die lie over the pin edge
+  of bank 2's 256x32 macro. Both routers end without a violation
+  (doc/images/tcr_congestion.png).
 - Mutants 20 and 27 of the default draw survive sign-off's mutant check, and both are
   proved to change no port: 27 unit by unit with the equivalence checker, 20 by a
   model check of a miter of the datapath and its mutant (`make prove-mutant20`, in
@@ -143,30 +161,40 @@ and not changed in this release:
   assertion `snap_ack_taken`; no testbench read comes out wrong with it. A second core
   reset that the APB side never sees reported is harmless only while a `pclk` period
   is longer than about three `clk` periods (design review, row F1).
+- The reciprocal is faithful, not correctly rounded: 1,605 of the 2^23 fractions give
+  the value below the nearest one, and ties round upward (design review, row C1). A
+  cube coordinate on a face edge comes out as exactly 0.0 or 1.0 only for about half
+  of the values of the major axis, and one step inside the edge for the rest (row C5).
+- Mutant `underflow_bound` of the reciprocal (a result with a biased exponent of 0
+  keeps its fraction) is caught only by the reciprocal unit run. It cannot show at the
+  ports, because the multipliers read an exponent field of 0 as a zero whatever the
+  fraction; that is argued from the RTL, not proved.
+- With `recip_valid` taken out of the datapath's `busy`, no run fails, although
+  `STATUS.IDLE` would then read 1 for about five clocks while a quad is in the
+  reciprocal array. The line is unchanged since release 1.0, and no test reads
+  `STATUS` in that window.
 - The kit's own layout of DFFASRHQNx1, the flop of the two reset synchronizers, breaks
   LIG.SDT.S.8 and V1.S.4 of the platform's deck when checked alone. Sign-off counts both
   among the rules that stock blocks break and does not judge them (run drc-1).
-- 808 of the 35,342 compare points of sign-off's RTL-to-netlist check rest on random
-  simulation.
+- 806 to 808 of the 35,342 compare points of sign-off's RTL-to-netlist check rest on
+  random simulation.
 - Sign-off 1.6d refuses `--record` in a release run, so the release was run with
   `--release` alone after the record had been written from the same layout.
 
 Notes on the checks:
 
-- Sign-off's `clock_skew_ns` figure reads 139.7 ps because it spans the clk and pclk
-  trees; clk's own sinks spread 27.3 ps in sign-off's arrivals.
+- Sign-off's `clock_skew_ns` figure reads 143.3 ps because it spans the clk and pclk
+  trees; clk's own sinks spread 20.4 ps in the project's clock report.
 - The equivalence of the RTL with the routed netlist (`make equiv-final`) is proved
   from both resets in functional mode, with X values of the RTL taken as free
   choices, the two clocks' crossings and glitches unchecked and the macros compared
-  at their pins. The routed netlist is proved equal to the stitched one register by
-  register. The details are in `tools/README.rst`.
+  at their pins. The details are in `tools/README.rst`.
 - Each bank's SRAM clock gate has its own branch of the tree, which shares only the
   upper levels with the bank's stations; a shared branch put the SRAMs 40 ps late and
   was reverted (run route-1).
-- Placement's repair leaves most cells RVT (74% of the routed layout), which the plan
-  allows for leakage, and the 1,313 hold buffers of the ECO are RVT too. The SLVT share
-  is now read on the routed layout (8.81%); release 1.0 read it after the clock tree
-  (7.5%).
+- Placement's repair leaves most cells RVT (69.8% of the routed layout), which the plan
+  allows for leakage. The layout holds 4,187 hold buffers, against 6,130 in release
+  1.1 (run route-3).
 
 Sign-off takes one list of open items, `signoff/pending`, so there is no `tb/pending`.
 Run records are in `runs/`.
@@ -196,7 +224,8 @@ command is
 
     make test
 
-which runs the model self-check, the latency test, every testbench run again with a
+which runs the model self-check, the latency test, the reciprocal unit run and its
+mutants, every testbench run again with a
 random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3) and without
 it (`make sim`), both with the crossing checker of `tests/crossings` bound, mutant 103
 against that checker, the proof of mutant 20 (`make prove-mutant20`), the
@@ -208,14 +237,16 @@ these need and calls it.
 
 | Target | What it does |
 |---|---|
-| `make gds` | synthesis, the rebuild of release 1.0, the functional ECO on it, fill, extraction and the merged GDS of release 1.1, with post-route timing |
-| `make release-1.0` | rebuilds release 1.0 (commit 6fe75b7) from its own commit into `build/release-1.0`: the start of the ECO |
-| `make eco-patch`, `make eco-final`, `make eco-route-timing`, `make eco-patch-timing` | the ECO's stages on their own: the patch from the two netlists, the patched and filled layout, its timing, and the slack at the re-driven nets before and after |
+| `make gds` | synthesis, the layout from floorplan to fill, extraction and the merged GDS, with post-route timing |
+| `make release-1.0` | rebuilds release 1.0 (commit 6fe75b7) from its own commit into `build/release-1.0`: the start of the frozen check |
+| `make hold-report`, `make chain-report` | hold buffers by region and by the pin they serve; worst paths of the reciprocal chain and the replay path |
 | `make views` | LEF, Liberty per corner, netlists, SPEF, SDC and pin order, read back and held to the port budgets |
 | `make views-commit` | copies the small views into `views/` after a new layout |
-| `make checks` | scan shift, four-state reset, latency, clock, Vt and utilization checks; `make eco-checks` runs them on the patched layout |
+| `make checks` | scan shift, four-state reset, latency, clock, Vt and outline checks; `make layout-checks` runs them on the routed layout |
 | `make equiv-final` | equivalence of the routed netlist |
 | `make prove-mutant20` | model check that mutant 20 of the cube front changes no port of the datapath |
+| `make sim-recip` | the reciprocal alone against the model and exact division |
+| `make sim-recip-mutants` | the testbench and the reciprocal unit run on changed copies of the RTL (`tests/cases/recip_mutants.tsv`), each of which must fail the runs named for it |
 | `make sim-crossing-mutants` | the crossing checker and the testbench on changed copies of the RTL (`tests/cases/crossing_mutants.tsv`), each of which must fail the assertions or testbench checks named for it |
 | `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks`; `SIGNOFF_FLAGS=--release` for a release |
 | `make picture`, `make picture-routed`, `make picture-congestion` | layout pictures and the congestion map at global route |
