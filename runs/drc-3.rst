@@ -11,7 +11,8 @@ byte-identical to the DEF of the release run (release-1.2), and its GDS differs 
 the release GDS only in the time stamps of the library and structure records.
 
 Each draw's windows were read from its window files by ``read_run`` of
-``flow/drc_drawn.py`` when it ended, and are kept in ``runs/drc_draws_1.2.txt``;
+``flow/drc_drawn.py`` when it ended, and ``flow/drc_drawn.py --write-draws`` keeps them
+in ``runs/drc_draws_1.2.txt``, the seeds in order and the release run's draw last;
 ``python3 flow/drc_drawn.py --draws runs/drc_draws_1.2.txt`` rebuilds the counts below
 and lists the windows never checked. The bulk of each draw's folder was then deleted
 for space.
