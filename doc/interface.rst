@@ -298,11 +298,11 @@ For an entry (``exponent`` e, ``offset`` o, ``slope_x`` a, ``slope_y`` b) and a 
 
 and the value of the varying is V 2^(e - 152), which is the plane at the pixel centre
 (x + 1/2, y + 1/2) with 24 fraction bits in the offset at e = 127. V is converted to
-FP32 as follows. V = 0 gives +0. Otherwise let M = |V| and let k be the index of its
+FP32 as follows. V = 0 gives +0. Otherwise let M = ``|V|`` and let k be the index of its
 most significant 1. The biased exponent is E = k + e - 25, the fraction is the 23
 bits of M below bit k (padded with zeros on the right where k < 23, truncated where
 k > 23), and the sign is that of V. E of 255 or more gives an infinity and E of 0 or
-less gives a zero, both with the sign of V. |V| is below 2^35.
+less gives a zero, both with the sign of V. ``|V|`` is below 2^35.
 
 Reciprocal
 ~~~~~~~~~~
@@ -429,9 +429,9 @@ difference d gives the value, in sixteenths,
 
     L = 16 (k + E - 150 + n - c) + g
 
-where k is the index of the most significant 1 of |d|, E is ``Ea`` or ``Eb``, n is
+where k is the index of the most significant 1 of ``|d|``, E is ``Ea`` or ``Eb``, n is
 ``log2_width`` for a differences and ``log2_height`` for b differences, c is 1 in
-cube mode and 0 otherwise, and g is the 4 bits of |d| below bit k (padded with zeros
+cube mode and 0 otherwise, and g is the 4 bits of ``|d|`` below bit k (padded with zeros
 on the right where k < 4). If every difference is zero, ``lod`` is -128 (-16.0), whatever the bias.
 A cube direction of zero length has ``ma`` = 0, so its u is the NaN and its quad's
 ``lod`` is 127.

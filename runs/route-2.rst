@@ -1,5 +1,5 @@
 route-2: hold margin after extraction, and the congestion at global route
-========================================================================
+=========================================================================
 
 The routed database of signoff-3 (commit 20d40c3) was taken through the new ECO stage
 of commit b06c9a1 and the rest of the flow to GDS. Nothing before detailed routing

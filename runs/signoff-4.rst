@@ -1,5 +1,5 @@
 signoff-4: clean rebuild with the hold ECO, the outline goal and the committed views
-===================================================================================
+====================================================================================
 
 ``make signoff`` rebuilt commit 07d7fbc from a clean checkout: synthesis, the layout
 flow with the new ECO stage, fill, GDS, the hand-off views, then

@@ -1,5 +1,5 @@
 signoff-5: clean rebuild with the mutant proof and the crossing checker
-======================================================================
+=======================================================================
 
 ``make signoff`` rebuilt commit 1624e53 from a clean checkout. Since release 1.0
 (commit 6fe75b7) only the project's own tests, proofs and documents have changed:
