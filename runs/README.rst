@@ -182,7 +182,7 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 9,469
    * - `drc-3 <drc-3.rst>`_
      - b4efc52
-     - sign-off DRC, seeds 1 to 58 in order (283 of 345 windows, 82.0%; nine in ten not reached)
+     - sign-off DRC, seeds 1 to 108 in order (315 of 345 windows, 91.3%; nine in ten reached at seed 101; no judged marker)
      - n/a
      - n/a
      - n/a

@@ -246,9 +246,11 @@ DRC
 
 This run's own draw checked 69 windows with no judged marker (41,529 markers in 15
 rules that sign-off does not judge). The seeded draws on the same layout are run
-drc-3, seeds 1 to 58 in order: they checked 283 of the 345 windows (82.0%) with no
-judged marker, short of nine in ten, and this run's draw added none. The 62 windows that
-no draw checked are listed there and in the README.
+drc-3. At this run, seeds 1 to 58 in order had checked 283 of the 345 windows (82.0%)
+with no judged marker, short of nine in ten, and this run's draw added none. The draws
+went on afterwards with seeds 59 to 108 on the same layout: together they checked 315
+of the 345 windows (91.3%), every draw with no judged marker, and seed 101 reached nine
+in ten. The 30 windows that no draw checked are listed there and in the README.
 
 Sizes and checksums
 -------------------

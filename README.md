@@ -106,6 +106,21 @@ estimates.
   of 244 writes on commit 99c1e03 and passes the restated one in `make test`; two
   changed copies of the APB side fail it in `make sim-crossing-mutants` (design
   review, row F2).
+- DRC of the 1.2 layout over nine in ten windows. Sign-off's DRC drawn with seeds 1 to
+  108 in order (run drc-3) checked 315 of the 345 windows (91.3%, against the 311 that
+  nine in ten needs), and every draw passed with no judged marker, so there was nothing
+  to fix. Seed 101 reached 312; seeds 102 to 108 were already running and are
+  recorded too. The release run's own draw added no window. `runs/drc_draws_1.2.txt`
+  records the draws, and `python3 flow/drc_drawn.py --draws runs/drc_draws_1.2.txt`
+  lists the 30 windows that no draw checked (column from the west, row from the south,
+  9.9 by 9.54 um each), mostly under the macros, which sign-off draws seldom:
+
+  | Share under macros | Windows |
+  |---|---|
+  | 90% or more (13) | (5, 1), (8, 1), (9, 1), (12, 1), (1, 3), (12, 11), (1, 12), (4, 12), (5, 12), (12, 12), (13, 12), (1, 13), (13, 13) |
+  | 10% to 90% (7) | (0, 0), (9, 0), (16, 2), (16, 12), (16, 13), (4, 14), (12, 14) |
+  | under 10% (10) | (17, 0), (0, 5), (1, 5), (1, 6), (0, 8), (0, 9), (1, 9), (2, 9), (20, 14), (22, 14) |
+
 - The project's own DRC of the windows that sign-off's draws left (`make
   drc-windows`) was a copy of a sign-off check and has been removed.
 - Timing in both modes at SS, TT and FF after extraction, with 5 ps of hold at FF
@@ -123,20 +138,11 @@ estimates.
 Nothing stands in `signoff/pending`, since every sign-off check passes. These are known
 and not changed in this release:
 
-- DRC of the 1.2 layout, nine in ten windows drawn: not reached. Sign-off's DRC drawn
-  with seeds 1 to 58 in order (run drc-3) checked 283 of the 345 windows (82.0%), every
-  draw with no judged marker, against the 311 that nine in ten needs; the draws were
-  stopped when the session's time ran out, and the release run's own draw added no
-  window. `runs/drc_draws_1.2.txt` records them, and
-  `python3 flow/drc_drawn.py --draws runs/drc_draws_1.2.txt` lists the 62 windows that
-  no draw checked (column from the west, row from the south, 9.9 by 9.54 um each):
-
-  | Share under macros | Windows |
-  |---|---|
-  | 90% or more (23) | (5, 1), (8, 1), (9, 1), (12, 1), (1, 3), (8, 3), (13, 3), (1, 11), (4, 11), (9, 11), (12, 11), (13, 11), (1, 12), (4, 12), (5, 12), (8, 12), (12, 12), (13, 12), (1, 13), (5, 13), (9, 13), (12, 13), (13, 13) |
-  | 10% to 90% (21) | (0, 0), (1, 0), (4, 0), (9, 0), (13, 0), (16, 1), (0, 2), (14, 2), (16, 2), (16, 3), (0, 4), (1, 4), (0, 11), (3, 11), (16, 12), (16, 13), (0, 14), (1, 14), (4, 14), (5, 14), (12, 14) |
-  | under 10% (18) | (17, 0), (15, 1), (22, 1), (0, 5), (1, 5), (2, 5), (0, 6), (1, 6), (16, 7), (0, 8), (0, 9), (1, 9), (2, 9), (11, 11), (22, 12), (22, 13), (20, 14), (22, 14) |
-
+- DRC of the 1.2 layout in the 30 windows that no draw of sign-off checked (listed
+  under Closed, above): the platform's DRC deck has not been run on them, since
+  sign-off's draws reach the windows under the macros seldom, and the project runs no
+  DRC of its own. The router's own checks found no violation there or elsewhere (run
+  route-3).
 - DRC of the 1.1 layout: 315 of its 345 windows were checked by sign-off's recorded
   draws (runs drc-1 and drc-2, `runs/drc_draws.txt`), and 30 were never checked by any
   of them; runs/release-1.1.rst lists them.
