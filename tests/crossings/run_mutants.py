@@ -11,6 +11,9 @@ import sys
 
 MESSAGE = re.compile(r"crossing (\w+): ")
 
+# runs with a testbench of their own, by the prefix of their verdict
+UNIT_RUNS = {"recip": "RECIP", "status": "STATUS"}
+
 
 def load(table):
     mutants = {}
@@ -81,7 +84,8 @@ def run(name, mutant, rtl_files, out, judged_runs):
 
 
 # A run catches the mutant when it ends with its own failing verdict. A run that ends
-# with neither verdict, such as a copy that does not compile, fails the mutant.
+# with neither verdict, such as a copy that does not compile, fails the mutant. An entry
+# such as status:status_idle_in_array catches only when that check of the run failed too.
 def judge_runs(mutant, copied, folder, runs):
     sim = folder / "sim"
     targets = [f"sim-{name}" for name in runs]
@@ -92,16 +96,16 @@ def judge_runs(mutant, copied, folder, runs):
     # the compiled copy takes about 60 MB and is never run again
     shutil.rmtree(sim / "cache", ignore_errors=True)
 
-    caught = []
+    caught = {}
     passed = []
     for name in runs:
-        log = sim / ("recip.log" if name == "recip" else f"bench_{name}.log")
+        log = sim / (f"{name}.log" if name in UNIT_RUNS else f"bench_{name}.log")
         partial = log.with_name(log.name + ".run")
-        verdict = "RECIP FAIL" if name == "recip" else "BENCH FAIL"
+        verdict = f"{UNIT_RUNS.get(name, 'BENCH')} FAIL"
         if log.exists():
             passed.append(name)
         elif partial.exists() and verdict in partial.read_text():
-            caught.append(name)
+            caught[name] = partial.read_text()
         else:
             return False, f"run {name} ended without a verdict, see {folder / 'make.out'}"
 
@@ -110,10 +114,17 @@ def judge_runs(mutant, copied, folder, runs):
             return False, f"runs failed: {' '.join(caught)}"
         return True, f"every run passed ({' '.join(passed)})"
 
-    missing = [name for name in mutant["caught_by"] if name not in caught]
+    def catches(entry):
+        name, _, check = entry.partition(":")
+        if name not in caught:
+            return False
+        return not check or re.search(rf"^FAIL {re.escape(check)}: ", caught[name], re.MULTILINE) is not None
+
+    missing = [entry for entry in mutant["caught_by"] if not catches(entry)]
     if not caught or missing:
         return False, f"not caught by {' '.join(missing) or 'any run'}; caught by {' '.join(caught) or 'none'}"
-    return True, f"caught by {' '.join(caught)}; passed {' '.join(passed) or 'none'}"
+    checks = " ".join(entry.partition(":")[2] for entry in mutant["caught_by"] if ":" in entry)
+    return True, f"caught by {' '.join(caught)}{f' ({checks})' if checks else ''}; passed {' '.join(passed) or 'none'}"
 
 
 def main():
@@ -121,8 +132,8 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--runs", default="", help="testbench runs, and recip for the reciprocal unit run, "
-                        "each judged alone in place of make sim-jitter")
+    parser.add_argument("--runs", default="", help="testbench runs, recip for the reciprocal unit run and status for "
+                        "the status run, each judged alone in place of make sim-jitter")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
