@@ -75,6 +75,30 @@ $(SIM_DIR)/recip.log: $(SIM_RTL) $(RECIP_FILES)
 	$(call run_poppy,--top tcr_recip_tb $(SIM_RTL) $(RECIP_FILES) $(RECIP_PLUSARGS))
 	grep -E '^(latency|rcp_|RECIP)' $@
 
+# STATUS read over APB against one quad at a time, in four states and in the Verilator mode
+# STATUS_PLUSARGS=+offsets=N shortens the sweep, to see its coverage checks fail.
+STATUS_FILES := $(filter-out tb/$(BENCH_TOP).sv,$(BENCH_FILES)) tests/status/tcr_status_tb.sv
+STATUS_PLUSARGS ?=
+STATUS_VERILATED := $(SIM_DIR)/status_verilator
+
+.PHONY: sim-status sim-status-verilator
+sim-status: $(SIM_DIR)/status.log
+
+$(SIM_DIR)/status.log: $(SIM_RTL) $(STATUS_FILES)
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top tcr_status_tb $(SIM_RTL) $(STATUS_FILES) $(STATUS_PLUSARGS))
+	grep -E '^(status_|STATUS)' $@
+
+sim-status-verilator: $(SIM_DIR)/status_verilator.log
+
+$(SIM_DIR)/status_verilator.log: $(SIM_RTL) $(STATUS_FILES)
+	rm -rf $(STATUS_VERILATED)
+	mkdir -p $(SIM_DIR)
+	poppy verilate --binary --timing --timescale $(BENCH_TIMESCALE) -j $(SIM_THREADS) --top-module tcr_status_tb \
+	  --Mdir $(STATUS_VERILATED) $(SIM_RTL) $(STATUS_FILES) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+	$(STATUS_VERILATED)/Vtcr_status_tb $(STATUS_PLUSARGS) >> $@.run 2>&1 && mv $@.run $@ || { tail -30 $@.run; exit 1; }
+	grep -E '^(status_|STATUS)' $@
+
 # every testbench run again with a random extra edge in each synchronizer
 # A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL, and choose
 # the tests, the seeds and further plusargs.
