@@ -221,6 +221,16 @@ sim-recip-mutants:
 	python3 tests/crossings/run_mutants.py --table tests/cases/recip_mutants.tsv --rtl "$(RTL_FILES)" \
 	  --runs "$(RECIP_MUTANT_RUNS)" --jobs $(SIM_THREADS) --out $(BUILD)/recip_mutants $(RECIP_MUTANTS)
 
+# Changed copies of the status logic run in build/status_mutants through the status run,
+# and each passes only when the checks named for it in tests/cases/status_mutants.tsv fail.
+# Row idle_without_array leaves the reciprocal array out of the datapath's busy.
+STATUS_MUTANTS ?=
+
+.PHONY: sim-status-mutants
+sim-status-mutants:
+	python3 tests/crossings/run_mutants.py --table tests/cases/status_mutants.tsv --rtl "$(RTL_FILES)" \
+	  --runs status --jobs $(SIM_THREADS) --out $(BUILD)/status_mutants $(STATUS_MUTANTS)
+
 # project checks
 # Each check judges what is built and never rebuilds the layout. Every item prints one
 # line with PASS or FAIL and its figure.

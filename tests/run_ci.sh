@@ -53,6 +53,9 @@ run synchronizer_jitter make sim-jitter
 run crossing_checker make sim
 run crossing_mutant_103 make sim-crossing-mutants CROSSING_MUTANTS=snap_take_103
 run reciprocal_mutants make sim-recip-mutants
+run status_idle make sim-status
+run status_idle_verilator make sim-status-verilator
+run status_mutants make sim-status-mutants
 run signoff_function signoff_function
 run mutant20_proof make prove-mutant20
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def

@@ -132,6 +132,13 @@ estimates.
   (doc/integration.rst) carry the figures of run release-1.0 and, in their section on
   release 1.2, those that 1.2 changes, from run release-1.2.
 - Release 1.0's crossing fault (design review, row F1), fixed in release 1.1 and kept.
+- `STATUS.IDLE` while a quad is in the reciprocal array, which no run read before. The
+  status run (`make sim-status`) reads `STATUS` against one quad at a time, with the
+  core's snapshot on every clock from before acceptance to after delivery, and checks
+  `IDLE` against what the ports show. A copy of the datapath whose `busy` leaves out
+  `recip_valid` fails its check `status_idle_in_array` (`make sim-status-mutants`),
+  and one whose `IDLE` leaves out the East port fails `status_idle_inside`. Both
+  copies pass every testbench run. The RTL is unchanged.
 
 ### Open
 
@@ -175,10 +182,6 @@ and not changed in this release:
   keeps its fraction) is caught only by the reciprocal unit run. It cannot show at the
   ports, because the multipliers read an exponent field of 0 as a zero whatever the
   fraction; that is argued from the RTL, not proved.
-- With `recip_valid` taken out of the datapath's `busy`, no run fails, although
-  `STATUS.IDLE` would then read 1 for about five clocks while a quad is in the
-  reciprocal array. The line is unchanged since release 1.0, and no test reads
-  `STATUS` in that window.
 - The kit's own layout of DFFASRHQNx1, the flop of the two reset synchronizers, breaks
   LIG.SDT.S.8 and V1.S.4 of the platform's deck when checked alone. Sign-off counts both
   among the rules that stock blocks break and does not judge them (run drc-1).
@@ -231,7 +234,8 @@ command is
     make test
 
 which runs the model self-check, the latency test, the reciprocal unit run and its
-mutants, every testbench run again with a
+mutants, the status run in four states and in Verilator and its mutants, every
+testbench run again with a
 random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3) and without
 it (`make sim`), both with the crossing checker of `tests/crossings` bound, mutant 103
 against that checker, the proof of mutant 20 (`make prove-mutant20`), the
@@ -253,6 +257,8 @@ these need and calls it.
 | `make prove-mutant20` | model check that mutant 20 of the cube front changes no port of the datapath |
 | `make sim-recip` | the reciprocal alone against the model and exact division |
 | `make sim-recip-mutants` | the testbench and the reciprocal unit run on changed copies of the RTL (`tests/cases/recip_mutants.tsv`), each of which must fail the runs named for it |
+| `make sim-status` | `STATUS` read against one quad at a time, the core's snapshot swept over the quad's path; `make sim-status-verilator` runs it in Verilator |
+| `make sim-status-mutants` | the status run on changed copies of the RTL (`tests/cases/status_mutants.tsv`), each of which must fail the checks named for it |
 | `make sim-crossing-mutants` | the crossing checker and the testbench on changed copies of the RTL (`tests/cases/crossing_mutants.tsv`), each of which must fail the assertions or testbench checks named for it |
 | `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks`; `SIGNOFF_FLAGS=--release` for a release |
 | `make picture`, `make picture-routed`, `make picture-congestion` | layout pictures and the congestion map at global route |
