@@ -98,6 +98,20 @@ $(SIM_DIR)/status_verilator.log: $(SIM_RTL) $(STATUS_FILES)
 	  --Mdir $(STATUS_VERILATED) $(SIM_RTL) $(STATUS_FILES) > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	$(STATUS_VERILATED)/Vtcr_status_tb $(STATUS_PLUSARGS) >> $@.run 2>&1 && mv $@.run $@ || { tail -30 $@.run; exit 1; }
 	grep -E '^(status_|STATUS)' $@
+# idle workload with a checker bound to every clock gate
+# IDLE_GATES names the list of gates allowed to pulse in idle, each with its reason.
+IDLE_FILES := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+  tests/idle/tcr_idle_pkg.sv tests/idle/tcr_idle_gate_check.sv tests/idle/tcr_idle_bind.sv tests/idle/tcr_idle_tb.sv
+IDLE_GATES ?= tests/cases/idle_gates.tsv
+
+.PHONY: sim-idle
+sim-idle: $(SIM_DIR)/idle.log
+
+$(SIM_DIR)/idle.log: $(SIM_RTL) $(IDLE_FILES) $(IDLE_GATES)
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top tcr_idle_tb $(SIM_RTL) $(IDLE_FILES) +idle_gates=$(IDLE_GATES))
+	grep -q '^IDLE PASS$$' $@ || { rm -f $@; echo "$@: no IDLE PASS"; exit 1; }
+	grep -E '^(idle gate|IDLE)' $@
 
 # every testbench run again with a random extra edge in each synchronizer
 # A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL, and choose
