@@ -49,6 +49,7 @@ signoff_early() {
 run model_check make model-check
 run latency make sim-latency
 run reciprocal_unit make sim-recip
+run idle_clock_gates make sim-idle
 run synchronizer_jitter make sim-jitter
 run crossing_checker make sim
 run crossing_mutant_103 make sim-crossing-mutants CROSSING_MUTANTS=snap_take_103
