@@ -216,6 +216,7 @@ module tcr
   tcr_operand_buffer u_operand_buffer (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .in_valid(xbar_valid),
     .in_data(xbar_data),
     .op_take(op_take),

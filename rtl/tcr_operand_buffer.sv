@@ -3,6 +3,7 @@ module tcr_operand_buffer
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
   input  logic in_valid,
   input  logic [OPERAND_W-1:0] in_data,
   input  logic op_take,
@@ -49,9 +50,19 @@ module tcr_operand_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[tail_ptr] <= in_data;
+  // one clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    tcr_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && tail_ptr == 2'(entry)),
+      .test_enable(test_mode),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[entry] <= in_data;
     end
   end
 
