@@ -18,6 +18,8 @@ module tcr_bank_station
   logic pending_q;
   logic [ADDR_W-1:0] address_q;
   logic [ENTRY_W-1:0] data_q;
+  logic address_clk;
+  logic data_clk;
   logic sram_clk;
   logic read_clk;
   logic [63:0] low_data;
@@ -37,13 +39,27 @@ module tcr_bank_station
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read | write) begin
-      address_q <= read ? read_address : write_address;
-    end
-    if (write) begin
-      data_q <= write_data;
-    end
+  // address and write data, each behind its own gate
+  tcr_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(read | write),
+    .test_enable(test_mode),
+    .gclk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_q <= read ? read_address : write_address;
+  end
+
+  tcr_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(write),
+    .test_enable(test_mode),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= write_data;
   end
 
   // macros
