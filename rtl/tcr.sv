@@ -206,6 +206,7 @@ module tcr
   tcr_crossbar u_crossbar (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .issue(issue),
     .issue_word(head_word),
     .read_data(read_data),

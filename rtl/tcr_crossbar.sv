@@ -3,6 +3,7 @@ module tcr_crossbar
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
   input  logic issue,
   input  logic [ISSUE_W-1:0] issue_word,
   input  logic [BANKS*ENTRY_W-1:0] read_data,
@@ -41,14 +42,28 @@ module tcr_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      stage_fields[0] <= issue_fields;
-    end
-    for (int i = 1; i < DELAY; i++) begin
-      if (stage_valid[i-1]) begin
-        stage_fields[i] <= stage_fields[i-1];
-      end
+  // each stage of the delay line and the output register clock only with a read in them
+  logic [DELAY:0] stage_load;
+  logic [DELAY:0] stage_clk;
+
+  assign stage_load = {stage_valid, issue};
+
+  for (genvar stage = 0; stage <= DELAY; stage++) begin : g_stage
+    tcr_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_load[stage]),
+      .test_enable(test_mode),
+      .gclk(stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    stage_fields[0] <= issue_fields;
+  end
+
+  for (genvar stage = 1; stage < DELAY; stage++) begin : g_fields
+    always_ff @(posedge stage_clk[stage]) begin
+      stage_fields[stage] <= stage_fields[stage-1];
     end
   end
 
@@ -76,10 +91,8 @@ module tcr_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[DELAY-1]) begin
-      data_q <= {fields[INFO_W-1:0], entry_q, entry_r, entry_t, entry_s};
-    end
+  always_ff @(posedge stage_clk[DELAY]) begin
+    data_q <= {fields[INFO_W-1:0], entry_q, entry_r, entry_t, entry_s};
   end
 
   assign out_valid = valid_q;
