@@ -171,6 +171,7 @@ module tcr
   tcr_write_path u_write_path (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .coef_valid(coef_valid),
     .coef_ready(coef_ready),
     .coef_data(coef_data),

@@ -3,6 +3,7 @@ module tcr_write_path
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
   input  logic coef_valid,
   output logic coef_ready,
   input  logic [COEF_W-1:0] coef_data,
@@ -23,6 +24,7 @@ module tcr_write_path
 
   logic accept;
   logic ready_q;
+  logic north_clk;
 
   logic north_valid;
   logic north_fresh;
@@ -72,10 +74,18 @@ module tcr_write_path
     end
   end
 
+  tcr_clock_gate u_north_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(test_mode),
+    .gclk(north_clk)
+  );
+
+  always_ff @(posedge north_clk) begin
+    north_word <= {coef_data[COEF_BANK_LSB +: 3], coef_data[COEF_BUFFER], coef_data[COEF_PRIM_LSB +: 7], coef_data[ENTRY_W-1:0]};
+  end
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      north_word <= {coef_data[COEF_BANK_LSB +: 3], coef_data[COEF_BUFFER], coef_data[COEF_PRIM_LSB +: 7], coef_data[ENTRY_W-1:0]};
-    end
     if (north_fresh) begin
       north_ticket <= north_ticket_now;
     end
@@ -129,10 +139,20 @@ module tcr_write_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      queue_word[tail_ptr] <= north_word;
-      queue_ticket[tail_ptr] <= north_ticket_now;
+  // one clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    tcr_clock_gate u_gate (
+      .clk(clk),
+      .enable(move && tail_ptr == 2'(entry)),
+      .test_enable(test_mode),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_word[entry] <= north_word;
+      queue_ticket[entry] <= north_ticket_now;
     end
   end
 
