@@ -124,6 +124,7 @@ module tcr
   tcr_req_port u_req_port (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .cfg_valid(cfg_valid),
     .cfg_seamless(cfg_seamless),
     .cfg_lod_offset(cfg_lod_offset),

@@ -3,6 +3,7 @@ module tcr_req_port
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
   input  logic cfg_valid,
   input  logic cfg_seamless,
   input  logic [7:0] cfg_lod_offset,
@@ -33,6 +34,7 @@ module tcr_req_port
   logic [ISSUE_W-1:0] word;
 
   logic ready_q;
+  logic reg_clk;
   logic reg_valid;
   logic reg_fresh;
   logic reg_reserved;
@@ -102,11 +104,19 @@ module tcr_req_port
     end
   end
 
+  tcr_clock_gate u_reg_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(test_mode),
+    .gclk(reg_clk)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    reg_word <= word;
+    reg_reserved <= reserved;
+  end
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      reg_word <= word;
-      reg_reserved <= reserved;
-    end
     if (reg_fresh) begin
       reg_ticket <= fresh_ticket;
     end
@@ -149,11 +159,21 @@ module tcr_req_port
     end
   end
 
-  // the tail is written whenever there is room, to keep the issue decision off the data enables
-  always_ff @(posedge clk) begin
-    if (load) begin
-      queue_word[tail_ptr] <= reg_word;
-      queue_ticket[tail_ptr] <= reg_ticket_now;
+  // The tail is written whenever there is room, to keep the issue decision off the gate
+  // enables.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clk;
+
+    tcr_clock_gate u_gate (
+      .clk(clk),
+      .enable(load && tail_ptr == 1'(entry)),
+      .test_enable(test_mode),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_word[entry] <= reg_word;
+      queue_ticket[entry] <= reg_ticket_now;
     end
   end
 
