@@ -297,6 +297,7 @@ module tcr
   tcr_core_regs u_core_regs (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .mode_error(mode_error),
     .nonfinite(res_push & res_nonfinite),
     .replay_count(replay_count),

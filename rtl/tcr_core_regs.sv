@@ -1,6 +1,7 @@
 module tcr_core_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        mode_error,
   input  logic        nonfinite,
   input  logic [1:0]  replay_count,
@@ -44,6 +45,11 @@ module tcr_core_regs (
   logic [31:0] quads;
   logic [31:0] replays;
   logic [31:0] stalls;
+  logic        cfg_clk;
+  logic        quads_clk;
+  logic        replays_clk;
+  logic        stalls_clk;
+  logic        snap_clk;
 
   // synchronizers
   tcr_sync u_prst_sync (
@@ -81,7 +87,14 @@ module tcr_core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tcr_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_take | rst),
+    .test_enable(test_mode),
+    .gclk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (rst) begin
       cfg_seamless <= 1'b1;
       cfg_lod_offset <= 8'd0;
@@ -163,14 +176,50 @@ module tcr_core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each counter clocks only when it counts. The registers of this unit keep their load
+  // conditions, because test_mode opens every gate and they must hold their values
+  // through it.
+  tcr_clock_gate u_quads_gate (
+    .clk(clk),
+    .enable(sent_q | rst),
+    .test_enable(test_mode),
+    .gclk(quads_clk)
+  );
+
+  always_ff @(posedge quads_clk) begin
     if (rst) begin
       quads <= 32'd0;
-      replays <= 32'd0;
-      stalls <= 32'd0;
     end else begin
       quads <= quads + {31'd0, sent_q};
+    end
+  end
+
+  tcr_clock_gate u_replays_gate (
+    .clk(clk),
+    .enable((replay_count != 2'd0) | rst),
+    .test_enable(test_mode),
+    .gclk(replays_clk)
+  );
+
+  always_ff @(posedge replays_clk) begin
+    if (rst) begin
+      replays <= 32'd0;
+    end else begin
       replays <= replays + {30'd0, replay_count};
+    end
+  end
+
+  tcr_clock_gate u_stalls_gate (
+    .clk(clk),
+    .enable(stall_q | rst),
+    .test_enable(test_mode),
+    .gclk(stalls_clk)
+  );
+
+  always_ff @(posedge stalls_clk) begin
+    if (rst) begin
+      stalls <= 32'd0;
+    end else begin
       stalls <= stalls + {31'd0, stall_q};
     end
   end
@@ -190,7 +239,14 @@ module tcr_core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tcr_clock_gate u_snap_gate (
+    .clk(clk),
+    .enable(snap_take),
+    .test_enable(test_mode),
+    .gclk(snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
     if (snap_take) begin
       x_snap_idle <= idle;
       x_snap_wq_empty <= wq_empty;
