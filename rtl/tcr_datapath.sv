@@ -396,6 +396,7 @@ module tcr_datapath (
   ) u_collect (
     .clk(clk_collect),
     .rst(rst),
+    .test_mode(test_mode),
     .lod_valid(multiply_valid[MULTIPLY_DEPTH-1]),
     .lod_last(product_last),
     .lod_replay(product_replay),

@@ -5,6 +5,7 @@ module tcr_quad_collect #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
   // multiplier outputs, which are the LOD inputs
   input  logic                  lod_valid,
   input  logic                  lod_last,
@@ -40,41 +41,71 @@ module tcr_quad_collect #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lod_valid) begin
-      quad_fields <= lod_fields;
-    end
+  logic fields_clk;
+
+  tcr_clock_gate u_fields_gate (
+    .clk(clk),
+    .enable(lod_valid),
+    .test_enable(test_mode),
+    .gclk(fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    quad_fields <= lod_fields;
   end
 
   for (genvar pixel = 0; pixel < 3; pixel++) begin : g_lod
     localparam int LANE = pixel % LANES;
     localparam int BEAT = pixel / LANES;
 
-    always_ff @(posedge clk) begin
-      if (lod_valid && lod_beat == BEAT_W'(BEAT) && (!lod_replay || lod_flag[LANE])) begin
-        quad_a[pixel*32 +: 32] <= lod_a[LANE*32 +: 32];
-        quad_b[pixel*32 +: 32] <= lod_b[LANE*32 +: 32];
-      end
+    logic pixel_clk;
+
+    tcr_clock_gate u_gate (
+      .clk(clk),
+      .enable(lod_valid && lod_beat == BEAT_W'(BEAT) && (!lod_replay || lod_flag[LANE])),
+      .test_enable(test_mode),
+      .gclk(pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      quad_a[pixel*32 +: 32] <= lod_a[LANE*32 +: 32];
+      quad_b[pixel*32 +: 32] <= lod_b[LANE*32 +: 32];
     end
   end
 
   // results of the pixels' own faces
-  always_ff @(posedge clk) begin
-    if (result_valid && !result_replay) begin
-      quad_tag <= result_tag;
-    end
+  logic tag_clk;
+
+  tcr_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(result_valid && !result_replay),
+    .test_enable(test_mode),
+    .gclk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    quad_tag <= result_tag;
+  end
+
+  logic [4/LANES-1:0] beat_clk;
+
+  for (genvar beat = 0; beat < 4 / LANES; beat++) begin : g_beat
+    tcr_clock_gate u_gate (
+      .clk(clk),
+      .enable(result_valid && !result_replay && result_beat == BEAT_W'(beat)),
+      .test_enable(test_mode),
+      .gclk(beat_clk[beat])
+    );
   end
 
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_result
     localparam int LANE = pixel % LANES;
     localparam int BEAT = pixel / LANES;
 
-    always_ff @(posedge clk) begin
-      if (result_valid && !result_replay && result_beat == BEAT_W'(BEAT)) begin
-        quad_result[pixel*67 +: 67] <= {result_face[LANE*3 +: 3],
-                                        result_t[LANE*32 +: 32],
-                                        result_s[LANE*32 +: 32]};
-      end
+    always_ff @(posedge beat_clk[BEAT]) begin
+      quad_result[pixel*67 +: 67] <= {result_face[LANE*3 +: 3],
+                                      result_t[LANE*32 +: 32],
+                                      result_s[LANE*32 +: 32]};
     end
   end
 
