@@ -27,9 +27,37 @@ module tcr_datapath (
   localparam int BACK_DEPTH = 3;
 
   logic hold;
+  logic held_valid;
   logic advance_ahead;
 
   assign advance_ahead = adv && !hold;
+
+  // Each stage group clocks only while it holds a beat or one is about to enter it, so
+  // that a bubble still clears its valid bits and an empty or idle group stays off.
+  logic operand_valid;
+  logic [2:0] iterator_valid;
+  logic array_valid;
+  logic [RECIP_DEPTH-1:0] recip_valid;
+  logic [MULTIPLY_DEPTH-1:0] multiply_valid;
+  logic [BACK_DEPTH-1:0] back_valid;
+  logic quad_valid;
+  logic lod_busy;
+
+  logic ahead_enable;
+  logic array_enable;
+  logic recip_enable;
+  logic multiply_enable;
+  logic back_enable;
+  logic collect_enable;
+  logic lod_enable;
+
+  assign ahead_enable = advance_ahead && (op_valid || operand_valid || iterator_valid != '0 || held_valid);
+  assign array_enable = adv && (held_valid || array_valid);
+  assign recip_enable = adv && (array_valid || recip_valid != '0);
+  assign multiply_enable = adv && (recip_valid[RECIP_DEPTH-1] || multiply_valid != '0);
+  assign back_enable = adv && (multiply_valid[MULTIPLY_DEPTH-1] || back_valid != '0);
+  assign collect_enable = adv && (multiply_valid[MULTIPLY_DEPTH-1] || back_valid[BACK_DEPTH-1] || quad_valid);
+  assign lod_enable = adv && (quad_valid || lod_busy);
 
   // stage group clocks
   logic clk_operand;
@@ -50,55 +78,54 @@ module tcr_datapath (
 
   tcr_clock_gate u_gate_ahead (
     .clk(clk),
-    .enable(advance_ahead || rst),
+    .enable(ahead_enable || rst),
     .test_enable(test_mode),
     .gclk(clk_ahead)
   );
 
   tcr_clock_gate u_gate_array (
     .clk(clk),
-    .enable(adv || rst),
+    .enable(array_enable || rst),
     .test_enable(test_mode),
     .gclk(clk_array)
   );
 
   tcr_clock_gate u_gate_recip (
     .clk(clk),
-    .enable(adv || rst),
+    .enable(recip_enable || rst),
     .test_enable(test_mode),
     .gclk(clk_recip)
   );
 
   tcr_clock_gate u_gate_multiply (
     .clk(clk),
-    .enable(adv || rst),
+    .enable(multiply_enable || rst),
     .test_enable(test_mode),
     .gclk(clk_multiply)
   );
 
   tcr_clock_gate u_gate_back (
     .clk(clk),
-    .enable(adv || rst),
+    .enable(back_enable || rst),
     .test_enable(test_mode),
     .gclk(clk_back)
   );
 
   tcr_clock_gate u_gate_collect (
     .clk(clk),
-    .enable(adv || rst),
+    .enable(collect_enable || rst),
     .test_enable(test_mode),
     .gclk(clk_collect)
   );
 
   tcr_clock_gate u_gate_lod (
     .clk(clk),
-    .enable(adv || rst),
+    .enable(lod_enable || rst),
     .test_enable(test_mode),
     .gclk(clk_lod)
   );
 
   // iterator operand register
-  logic operand_valid;
   logic [BEAT_W-1:0] operand_beat;
   logic operand_last;
   logic [3*ENTRY_W-1:0] operand_entry;
@@ -173,7 +200,6 @@ module tcr_datapath (
     end
   end
 
-  logic [2:0] iterator_valid;
   logic [2:0][BEAT_W-1:0] iterator_beat;
   logic [2:0][1:0] iterator_mode;
   logic [2:0] iterator_seamless;
@@ -214,7 +240,6 @@ module tcr_datapath (
   );
 
   // replay stage and reciprocal array input register
-  logic array_valid;
   logic array_last;
   logic array_replay;
   logic array_cube;
@@ -246,6 +271,7 @@ module tcr_datapath (
     .in_flag(front_flag),
     .in_reference(front_reference),
     .hold(hold),
+    .held(held_valid),
     .replay_count(replay_count),
     .busy(replay_busy),
     .out_valid(array_valid),
@@ -274,7 +300,6 @@ module tcr_datapath (
     );
   end
 
-  logic [RECIP_DEPTH-1:0] recip_valid;
   logic [RECIP_DEPTH-1:0][CONTROL_W-1:0] recip_control;
   logic [RECIP_DEPTH-1:0][OPERANDS_W-1:0] recip_operands;
 
@@ -312,7 +337,6 @@ module tcr_datapath (
     );
   end
 
-  logic [MULTIPLY_DEPTH-1:0] multiply_valid;
   logic [MULTIPLY_DEPTH-1:0][CONTROL_W-1:0] multiply_control;
 
   always_ff @(posedge clk_multiply) begin
@@ -360,7 +384,6 @@ module tcr_datapath (
 
   localparam int BACK_W = 1 + BEAT_W + 12 + 3 * LANES;
 
-  logic [BACK_DEPTH-1:0] back_valid;
   logic [BACK_DEPTH-1:0][BACK_W-1:0] back_control;
   logic back_replay;
   logic [BEAT_W-1:0] back_beat;
@@ -382,7 +405,6 @@ module tcr_datapath (
   assign {back_replay, back_beat, back_tag, back_face} = back_control[BACK_DEPTH-1];
 
   // quad collection
-  logic quad_valid;
   logic [30:0] quad_fields;
   logic [3*32-1:0] quad_a;
   logic [3*32-1:0] quad_b;
@@ -423,7 +445,6 @@ module tcr_datapath (
   // level of detail
   logic lod_valid;
   logic [7:0] lod;
-  logic lod_busy;
 
   tcr_lod u_lod (
     .clk(clk_lod),

@@ -16,6 +16,7 @@ module tcr_replay #(
   input  logic [LANES-1:0]      in_flag,
   input  logic [2:0]            in_reference,
   output logic                  hold,
+  output logic                  held,
   output logic [1:0]            replay_count,
   output logic                  busy,
   output logic                  out_valid,
@@ -164,6 +165,7 @@ module tcr_replay #(
     end
   end
 
+  assign held = held_valid;
   assign busy = held_valid || out_valid;
 
   // reciprocal array input register
