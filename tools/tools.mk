@@ -39,7 +39,7 @@ POPPY := poppy sim --threads $(SIM_THREADS) --seed 1 --timescale $(BENCH_TIMESCA
 # a log is kept only when its run passes, so that make runs a failed test again
 run_poppy = $(POPPY) $(1) > $@.run 2>&1 && mv $@.run $@ || { tail -30 $@.run; exit 1; }
 
-.PHONY: sim sim-latency sim-recip model-check
+.PHONY: sim sim-latency sim-recip sim-test-gates model-check
 sim: $(BENCH_TESTS:%=$(SIM_DIR)/bench_%.log)
 	grep -h FIGURE $^
 
@@ -112,6 +112,17 @@ $(SIM_DIR)/idle.log: $(SIM_RTL) $(IDLE_FILES) $(IDLE_GATES)
 	$(call run_poppy,--top tcr_idle_tb $(SIM_RTL) $(IDLE_FILES) +idle_gates=$(IDLE_GATES))
 	grep -q '^IDLE PASS$$' $@ || { rm -f $@; echo "$@: no IDLE PASS"; exit 1; }
 	grep -E '^(idle gate|IDLE)' $@
+
+# every clock gate passes every edge in test mode, as scan shift needs
+TEST_GATES_FILES := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+  tests/gating/tcr_gate_pulse_check.sv tests/gating/tcr_test_gates_tb.sv
+
+sim-test-gates: $(SIM_DIR)/test_gates.log
+
+$(SIM_DIR)/test_gates.log: $(SIM_RTL) $(TEST_GATES_FILES)
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top tcr_test_gates_tb $(SIM_RTL) $(TEST_GATES_FILES))
+	tail -1 $@
 
 # every testbench run again with a random extra edge in each synchronizer
 # A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL, and choose
