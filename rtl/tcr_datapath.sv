@@ -48,7 +48,6 @@ module tcr_datapath (
   logic recip_enable;
   logic multiply_enable;
   logic back_enable;
-  logic collect_enable;
   logic lod_enable;
 
   assign ahead_enable = advance_ahead && (op_valid || operand_valid || iterator_valid != '0 || held_valid);
@@ -56,7 +55,6 @@ module tcr_datapath (
   assign recip_enable = adv && (array_valid || recip_valid != '0);
   assign multiply_enable = adv && (recip_valid[RECIP_DEPTH-1] || multiply_valid != '0);
   assign back_enable = adv && (multiply_valid[MULTIPLY_DEPTH-1] || back_valid != '0);
-  assign collect_enable = adv && (multiply_valid[MULTIPLY_DEPTH-1] || back_valid[BACK_DEPTH-1] || quad_valid);
   assign lod_enable = adv && (quad_valid || lod_busy);
 
   // stage group clocks
@@ -66,7 +64,6 @@ module tcr_datapath (
   logic clk_recip;
   logic clk_multiply;
   logic clk_back;
-  logic clk_collect;
   logic clk_lod;
 
   tcr_clock_gate u_gate_operand (
@@ -109,13 +106,6 @@ module tcr_datapath (
     .enable(back_enable || rst),
     .test_enable(test_mode),
     .gclk(clk_back)
-  );
-
-  tcr_clock_gate u_gate_collect (
-    .clk(clk),
-    .enable(collect_enable || rst),
-    .test_enable(test_mode),
-    .gclk(clk_collect)
   );
 
   tcr_clock_gate u_gate_lod (
@@ -416,9 +406,10 @@ module tcr_datapath (
     .BEAT_W(BEAT_W),
     .FIELDS_W(31)
   ) u_collect (
-    .clk(clk_collect),
+    .clk(clk),
     .rst(rst),
     .test_mode(test_mode),
+    .advance(adv),
     .lod_valid(multiply_valid[MULTIPLY_DEPTH-1]),
     .lod_last(product_last),
     .lod_replay(product_replay),

@@ -6,6 +6,7 @@ module tcr_quad_collect #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_mode,
+  input  logic                  advance,
   // multiplier outputs, which are the LOD inputs
   input  logic                  lod_valid,
   input  logic                  lod_last,
@@ -33,7 +34,16 @@ module tcr_quad_collect #(
 );
 
   // LOD inputs of pixels 0 to 2, a replay overwrites its flagged pixels
-  always_ff @(posedge clk) begin
+  logic valid_clk;
+
+  tcr_clock_gate u_valid_gate (
+    .clk(clk),
+    .enable((advance && (lod_valid || quad_valid)) || rst),
+    .test_enable(test_mode),
+    .gclk(valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (rst) begin
       quad_valid <= 1'b0;
     end else begin
@@ -45,7 +55,7 @@ module tcr_quad_collect #(
 
   tcr_clock_gate u_fields_gate (
     .clk(clk),
-    .enable(lod_valid),
+    .enable(advance && lod_valid),
     .test_enable(test_mode),
     .gclk(fields_clk)
   );
@@ -62,7 +72,7 @@ module tcr_quad_collect #(
 
     tcr_clock_gate u_gate (
       .clk(clk),
-      .enable(lod_valid && lod_beat == BEAT_W'(BEAT) && (!lod_replay || lod_flag[LANE])),
+      .enable(advance && lod_valid && lod_beat == BEAT_W'(BEAT) && (!lod_replay || lod_flag[LANE])),
       .test_enable(test_mode),
       .gclk(pixel_clk)
     );
@@ -78,7 +88,7 @@ module tcr_quad_collect #(
 
   tcr_clock_gate u_tag_gate (
     .clk(clk),
-    .enable(result_valid && !result_replay),
+    .enable(advance && result_valid && !result_replay),
     .test_enable(test_mode),
     .gclk(tag_clk)
   );
@@ -92,7 +102,7 @@ module tcr_quad_collect #(
   for (genvar beat = 0; beat < 4 / LANES; beat++) begin : g_beat
     tcr_clock_gate u_gate (
       .clk(clk),
-      .enable(result_valid && !result_replay && result_beat == BEAT_W'(beat)),
+      .enable(advance && result_valid && !result_replay && result_beat == BEAT_W'(beat)),
       .test_enable(test_mode),
       .gclk(beat_clk[beat])
     );
