@@ -11,8 +11,13 @@ import sys
 
 MESSAGE = re.compile(r"crossing (\w+): ")
 
-# runs with a testbench of their own, by the prefix of their verdict
-UNIT_RUNS = {"recip": "RECIP", "status": "STATUS"}
+# runs other than the testbench's, by name: their log and their failing verdict
+OWN_RUNS = {
+    "recip": ("recip.log", "RECIP FAIL"),
+    "status": ("status.log", "STATUS FAIL"),
+    "idle": ("idle.log", "IDLE FAIL"),
+    "test-gates": ("test_gates.log", "TEST GATES FAIL"),
+}
 
 
 def load(table):
@@ -21,7 +26,9 @@ def load(table):
         for row in csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE):
             mutant = mutants.setdefault(row["mutant"], {"edits": [], "caught_by": [], "options": []})
             if row["file"] != "-":
-                mutant["edits"].append((row["file"], row["original"], row["changed"]))
+                # a written \n joins lines, so that an edit can name a place that one line leaves open
+                original, changed = (row[key].replace("\\n", "\n") for key in ("original", "changed"))
+                mutant["edits"].append((row["file"], original, changed))
             if row["caught by"]:
                 mutant["caught_by"] = row["caught by"].split()
             if row["options"]:
@@ -99,9 +106,9 @@ def judge_runs(mutant, copied, folder, runs):
     caught = {}
     passed = []
     for name in runs:
-        log = sim / (f"{name}.log" if name in UNIT_RUNS else f"bench_{name}.log")
+        log_name, verdict = OWN_RUNS.get(name, (f"bench_{name}.log", "BENCH FAIL"))
+        log = sim / log_name
         partial = log.with_name(log.name + ".run")
-        verdict = f"{UNIT_RUNS.get(name, 'BENCH')} FAIL"
         if log.exists():
             passed.append(name)
         elif partial.exists() and verdict in partial.read_text():
@@ -132,8 +139,8 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--runs", default="", help="testbench runs, recip for the reciprocal unit run and status for "
-                        "the status run, each judged alone in place of make sim-jitter")
+    parser.add_argument("--runs", default="", help="testbench runs, and the own runs above by name, "
+                        "each judged alone in place of make sim-jitter")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
