@@ -39,7 +39,7 @@ POPPY := poppy sim --threads $(SIM_THREADS) --seed 1 --timescale $(BENCH_TIMESCA
 # a log is kept only when its run passes, so that make runs a failed test again
 run_poppy = $(POPPY) $(1) > $@.run 2>&1 && mv $@.run $@ || { tail -30 $@.run; exit 1; }
 
-.PHONY: sim sim-latency sim-recip sim-test-gates model-check
+.PHONY: sim sim-latency sim-recip sim-test-gates sim-reset-full model-check
 sim: $(BENCH_TESTS:%=$(SIM_DIR)/bench_%.log)
 	grep -h FIGURE $^
 
@@ -123,6 +123,17 @@ $(SIM_DIR)/test_gates.log: $(SIM_RTL) $(TEST_GATES_FILES)
 	mkdir -p $(SIM_DIR)
 	$(call run_poppy,--top tcr_test_gates_tb $(SIM_RTL) $(TEST_GATES_FILES))
 	tail -1 $@
+
+# a core reset clears every valid bit of the stopped, full datapath
+RESET_FULL_FILES := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+  tests/gating/tcr_reset_full_tb.sv
+
+sim-reset-full: $(SIM_DIR)/reset_full.log
+
+$(SIM_DIR)/reset_full.log: $(SIM_RTL) $(RESET_FULL_FILES)
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top tcr_reset_full_tb $(SIM_RTL) $(RESET_FULL_FILES))
+	tail -2 $@
 
 # every testbench run again with a random extra edge in each synchronizer
 # A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL, and choose
