@@ -231,6 +231,18 @@ sim-status-mutants:
 	python3 tests/crossings/run_mutants.py --table tests/cases/status_mutants.tsv --rtl "$(RTL_FILES)" \
 	  --runs status --jobs $(SIM_THREADS) --out $(BUILD)/status_mutants $(STATUS_MUTANTS)
 
+# Changed copies of the clock gates and their enables run in build/gating_mutants through
+# every testbench run, the test gates and reset full runs, and the idle run once it exists. A
+# gate enable stuck at 1 changes no result, so only a run that watches the gates can fail
+# on it. Each copy simulates on one thread, four copies at a time.
+GATING_MUTANTS ?=
+GATING_MUTANT_RUNS := $(BENCH_TESTS) test-gates reset-full
+
+.PHONY: sim-gating-mutants
+sim-gating-mutants:
+	python3 tests/crossings/run_mutants.py --table tests/cases/gating_mutants.tsv --rtl "$(RTL_FILES)" \
+	  --runs "$(GATING_MUTANT_RUNS)" --jobs $(SIM_THREADS) --out $(BUILD)/gating_mutants $(GATING_MUTANTS)
+
 # project checks
 # Each check judges what is built and never rebuilds the layout. Every item prints one
 # line with PASS or FAIL and its figure.

@@ -57,6 +57,8 @@ run reciprocal_mutants make sim-recip-mutants
 run status_idle make sim-status
 run status_idle_verilator make sim-status-verilator
 run status_mutants make sim-status-mutants
+run test_gates make sim-test-gates
+run reset_full make sim-reset-full
 run signoff_function signoff_function
 run mutant20_proof make prove-mutant20
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def

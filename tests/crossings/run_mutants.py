@@ -17,6 +17,7 @@ OWN_RUNS = {
     "status": ("status.log", "STATUS FAIL"),
     "idle": ("idle.log", "IDLE FAIL"),
     "test-gates": ("test_gates.log", "TEST GATES FAIL"),
+    "reset-full": ("reset_full.log", "RESET FULL FAIL"),
 }
 
 
