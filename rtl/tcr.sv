@@ -64,6 +64,8 @@ module tcr
   logic [2*TICKET_W-1:0] writes_accepted;
   logic [2*TICKET_W-1:0] writes_performed;
   logic [BANKS-1:0] write_go;
+  logic [BANKS-1:0] write_head;
+  logic [BANKS-1:0] read_head;
   logic [ADDR_W-1:0] write_address;
   logic [ENTRY_W-1:0] write_data;
 
@@ -184,6 +186,7 @@ module tcr
     .requests_issued(requests_issued),
     .bank_read(bank_read),
     .write_go(write_go),
+    .write_head(write_head),
     .write_address(write_address),
     .write_data(write_data),
     .wq_empty(wq_empty)
@@ -191,14 +194,17 @@ module tcr
 
   // coefficient store
   assign read_address = head_word[ISSUE_ADDR_LSB +: ADDR_W];
+  assign read_head = head_valid ? head_word[ISSUE_BANKS_LSB +: BANKS] : '0;
 
   tcr_bank_station u_bank [BANKS-1:0] (
     .clk(clk),
     .rst(rst),
     .test_mode(test_mode),
     .read(bank_read),
+    .read_head(read_head),
     .read_address(read_address),
     .write(write_go),
+    .write_head(write_head),
     .write_address(write_address),
     .write_data(write_data),
     .read_data(read_data),

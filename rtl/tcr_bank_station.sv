@@ -5,8 +5,10 @@ module tcr_bank_station
   input  logic rst,
   input  logic test_mode,
   input  logic read,
+  input  logic read_head,
   input  logic [ADDR_W-1:0] read_address,
   input  logic write,
+  input  logic write_head,
   input  logic [ADDR_W-1:0] write_address,
   input  logic [ENTRY_W-1:0] write_data,
   output logic [ENTRY_W-1:0] read_data,
@@ -39,10 +41,13 @@ module tcr_bank_station
     end
   end
 
-  // address and write data, each behind its own gate
+  // Address and write data each have their own gate. Its enable is the head request or
+  // write for this bank, which is shallower than the issue decision and covers every
+  // access. A load without an access changes nothing, because the macros take the
+  // address and data only at the edge after an access.
   tcr_clock_gate u_address_gate (
     .clk(clk),
-    .enable(read | write),
+    .enable(read_head | write_head),
     .test_enable(test_mode),
     .gclk(address_clk)
   );
@@ -53,7 +58,7 @@ module tcr_bank_station
 
   tcr_clock_gate u_data_gate (
     .clk(clk),
-    .enable(write),
+    .enable(write_head),
     .test_enable(test_mode),
     .gclk(data_clk)
   );

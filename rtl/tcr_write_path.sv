@@ -15,6 +15,7 @@ module tcr_write_path
   input  logic [2*TICKET_W-1:0] requests_issued,
   input  logic [BANKS-1:0] bank_read,
   output logic [BANKS-1:0] write_go,
+  output logic [BANKS-1:0] write_head,
   output logic [ADDR_W-1:0] write_address,
   output logic [ENTRY_W-1:0] write_data,
   output logic wq_empty
@@ -114,7 +115,8 @@ module tcr_write_path
   assign issued_requests = head_buffer ? requests_issued[TICKET_W +: TICKET_W] : requests_issued[0 +: TICKET_W];
   assign eligible = queue_valid[head_ptr] & (issued_requests == head_ticket);
   assign head_banks = BANKS'(1) << head_bank;
-  assign write_go = eligible ? (head_banks & ~bank_read) : '0;
+  assign write_head = eligible ? head_banks : '0;
+  assign write_go = write_head & ~bank_read;
   assign pop = |write_go;
   assign write_address = head_word[WRITE_ADDR_LSB +: ADDR_W];
   assign write_data = head_word[ENTRY_W-1:0];
