@@ -139,10 +139,11 @@ buffer waits for an older request to issue and the bank is not read at that edge
 write and a request accepted at one edge count the write as the older.
 
 Downstream of the operand buffer the datapath advances on ``adv``, a register in the
-East port that is 1 while the skid buffer can take every result that may arrive. The
-stage groups are clocked through ``tcr_clock_gate`` with the enable ``adv | rst``,
-where ``rst`` is the core logic reset, so that a reset clears every gated register.
-The cube front's hold additionally stops the groups ahead of it.
+East port that is 1 while the skid buffer can take every result that may arrive. Each
+stage group is clocked through its own clock gate, which is open while ``adv`` is 1
+and the group holds a beat or one enters it, and while the core logic reset ``rst``
+is held (section Clock gating). The cube front's hold additionally stops the groups
+ahead of it.
 
 Datapath
 --------
@@ -393,13 +394,180 @@ control and operand pipe and about 40 flops in each lane. With it the fixed outl
 reaches 54.1% utilization after scan replacement, beyond the 52% +- 2 that the
 floorplan check allows, so the array has five stages.
 
+Clock gating
+------------
+
+Every register group that does not load at every edge is clocked through
+``tcr_clock_gate``, whose test enable is ``test_mode``. A gate's enable is the load
+condition of its group, so the group's registers have no feedback multiplexer. The
+logic reset joins the enable of every gate that clocks a register with a synchronous
+reset, so that the reset clears it whatever the traffic. Gates of registers without a
+reset have no reset term.
+
+A datapath stage group clocks while ``adv`` is 1 (``adv`` without the hold, ahead of
+the replay stage) and a beat is in the group or in the stage that feeds it. A bubble
+therefore still clocks the group once, which clears its valid bits, and a group with
+no beat in or before it stays off. The valid and control logic does not depend on
+the gating, so latency, replay, back-pressure and ``busy`` are those of a design
+clocked by ``adv`` alone. The
+quad collector's gates take ``adv`` into their enables on the core clock, not the
+clock of a stage group, so that every gate of the block is off in idle.
+
+Enables come from registers, through at most the head selects of the request and
+write queues and the issue spacing, because the gate latches its enable while the
+clock is low. The bank stations' address and data gates therefore open for the head
+request or the eligible head write of their bank, ahead of the issue decision. A load
+without an access changes nothing, since the macros take address and data only at the
+edge after an access.
+
+In idle, with both clocks running and no traffic, every gate is off. Of the 11,726
+flops of the synthesized netlist, 190 are on the free clocks: valid bits, pointers,
+counters of the queues and the sequencer, the bank stations' enables, the East port's
+control, the synchronizers, the reset registers and the APB registers.
+
+``test_mode`` opens every gate, and a register whose load condition moved into its
+gate then loads at every edge. The core registers (configuration copy, counters and
+snapshot) keep their load conditions inside the gate, so that their values hold
+through test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Clocks
+     - Flops
+   * - ``u_bank[b].u_sram_gate``
+     - ``enable_q``, or ``rst``
+     - both macros of the bank
+     -
+   * - ``u_bank[b].u_read_gate``
+     - ``pending_q``
+     - read register
+     - 96
+   * - ``u_bank[b].u_address_gate``
+     - head request or eligible head write names bank b
+     - address register
+     - 8
+   * - ``u_bank[b].u_data_gate``
+     - eligible head write names bank b
+     - write data register
+     - 96
+   * - ``u_req_port.u_reg_gate``
+     - West transfer
+     - request register
+     - 80
+   * - ``u_req_port.g_entry[i].u_gate``
+     - request register valid, queue not full, tail at i
+     - request queue entry i
+     - 82
+   * - ``u_write_path.u_north_gate``
+     - North transfer
+     - north register
+     - 107
+   * - ``u_write_path.g_entry[i].u_gate``
+     - write moves into the queue, tail at i
+     - write queue entry i
+     - 110
+   * - ``u_crossbar.g_stage[0].u_gate``
+     - issue
+     - first stage of the request field delay line
+     - 63
+   * - ``u_crossbar.g_stage[s].u_gate``, s = 1, 2
+     - ``stage_valid[s-1]``
+     - stage s + 1 of the delay line
+     - 63
+   * - ``u_crossbar.g_stage[3].u_gate``
+     - ``stage_valid[2]``
+     - crossbar output register
+     - 433
+   * - ``u_operand_buffer.g_entry[i].u_gate``
+     - push, tail at i
+     - operand buffer entry i
+     - 433
+   * - ``u_datapath.u_gate_operand``
+     - ``op_take``, or ``rst``
+     - iterator operand register, quad fields, quad position copies
+     - 377
+   * - ``u_datapath.u_gate_ahead``
+     - ``adv`` without hold, and a quad offered or a beat in the operand register,
+       iterators or hold register; or ``rst``
+     - beat counters, iterators and their control pipe, cube front, hold register
+     - 1,501
+   * - ``u_datapath.u_gate_array``
+     - ``adv``, and a beat in the hold register or array input register; or ``rst``
+     - second-pass flag, reciprocal array input register
+     - 246
+   * - ``u_datapath.u_gate_recip``
+     - ``adv``, and a beat in the array input register or a reciprocal stage; or
+       ``rst``
+     - reciprocal array, control and operand pipes beside it
+     - 1,439
+   * - ``u_datapath.u_gate_multiply``
+     - ``adv``, and a beat in the last reciprocal stage or a multiplier stage; or
+       ``rst``
+     - projection multipliers, their control pipe
+     - 841
+   * - ``u_datapath.u_gate_back``
+     - ``adv``, and a beat in the last multiplier stage or a cube back stage; or
+       ``rst``
+     - cube back, its control pipe
+     - 455
+   * - ``u_datapath.u_collect.u_valid_gate``
+     - ``adv``, and a beat in the last multiplier stage or ``quad_valid``; or ``rst``
+     - ``quad_valid``
+     - 1
+   * - ``u_datapath.u_collect.u_fields_gate``
+     - ``adv``, a beat in the last multiplier stage
+     - quad fields
+     - 27
+   * - ``u_datapath.u_collect.g_lod[p].u_gate``
+     - ``adv``, the beat of pixel p, first pass or pixel p flagged
+     - LOD inputs of pixel p (p = 0 to 2)
+     - 64
+   * - ``u_datapath.u_collect.u_tag_gate``
+     - ``adv``, a first-pass beat from the cube back
+     - quad tag
+     - 12
+   * - ``u_datapath.u_collect.g_beat[k].u_gate``
+     - ``adv``, first-pass beat k from the cube back
+     - result fields of the pixels of beat k
+     - 134
+   * - ``u_datapath.u_gate_lod``
+     - ``adv``, and ``quad_valid`` or a quad in the LOD unit; or ``rst``
+     - LOD unit, tag, result fields and non-finite flag beside it
+     - 651
+   * - ``u_east_port.u_out_gate``
+     - output register loads, or ``rst``
+     - output data register
+     - 288
+   * - ``u_east_port.u_skid_gate``
+     - push, or ``rst``
+     - skid entry
+     - 288
+   * - ``u_core_regs.u_cfg_gate``
+     - configuration take, or ``rst``
+     - core copy of ``CTRL``
+     - 9
+   * - ``u_core_regs.u_quads_gate``, ``u_replays_gate``, ``u_stalls_gate``
+     - the counter counts, or ``rst``
+     - ``QUADS``, ``REPLAYS``, ``STALLS``
+     - 32 each
+   * - ``u_core_regs.u_snap_gate``
+     - snapshot take
+     - snapshot copy
+     - 100
+
+Flop counts are those of the synthesized netlist, per gate, where synthesis has
+removed constant bits.
+
 Reset control
 -------------
 
 ``rst_n`` and ``presetn`` each pass through ``tcr_reset_sync``: a two-flop synchronizer
 whose flops clear asynchronously, followed by two plain flops, so that the domain's
 logic reset (``rst`` in the core, ``prst`` on APB) asserts and releases on clock
-edges. The logic reset drives every synchronous reset, every clock-gate enable term
-and the gates on the port handshakes. The bank stations' chip and write enables are
+edges. The logic reset drives every synchronous reset, the reset term of the clock
+gate enables and the gates on the port handshakes. The bank stations' chip and write enables are
 reset, and their address and data registers are not. Under ``test_mode`` the
 synchronizer is bypassed and the logic reset follows the pin.

@@ -348,8 +348,10 @@ down every pin channel to the macros and stations there and out to the registers
 both sides of the field and in the east region. The SRAMs hang on the register tree,
 not on a tree of their own. Each bank's stations are clocked from the same branch as
 its macros. Clock gates (the kit's ICG cell) gate each bank's SRAMs, each pipeline
-stage group and each register group. ``pclk`` has its own small tree near the APB
-registers.
+stage group and each register group that does not load at every edge, 70 gates in
+all. A gate opens only for its group's load, and a stage group's gate only while the
+group holds a beat or one enters it, so every gate is off in idle (microarchitecture,
+section Clock gating). ``pclk`` has its own small tree near the APB registers.
 
 ==============================================================  ===========  ===============
 Target                                                          Corner       Value
@@ -393,7 +395,8 @@ domain alone does. The reset chain of each domain is built as follows.
      - the second reset register only
    * - second reset register (``rst``, ``prst``)
      - scan flop
-     - every synchronous reset, every clock-gate enable, the port handshake gates
+     - every synchronous reset, the reset term of the clock-gate enables, the port
+       handshake gates
 
 The synchronizer's output passes through two plain flops, which synchronizes
 assertion as well as release. A pin that falls a few picoseconds before an edge
@@ -407,8 +410,8 @@ gated by its own domain's second reset register. The gate opens only after that
 register has released. The first transfer that can take place then falls at the
 first edge at which the logic behind the port is out of reset, and it is kept.
 
-The logic reset is ORed into every clock gate's enable to keep every gated register
-clocked, and cleared, while the reset is held. The bank stations' chip and write
+The logic reset is ORed into the enable of every clock gate that clocks a register
+with a reset, to keep those registers clocked, and cleared, while the reset is held. The bank stations' chip and write
 enables are reset and their address and data registers are not, and a reset never
 writes an entry. ASAP7 scan flops have no asynchronous reset, so every register past
 the synchronizers uses a synchronous reset. Under ``test_mode`` the synchronizer is
