@@ -155,3 +155,23 @@ foreach entry [lrange $ranked 0 9] {
     report_checks -from $start -to $end >> $out/worst_paths.txt
 }
 close $table
+
+# worst setup paths into clock gate enables, which each gate latches before the rising edge
+set enables {}
+set input [open $out/endpoints.txt r]
+while {[gets $input line] >= 0} {
+    if {[regexp {^Endpoint (\S+/u_icg/ENA), slack (\S+), from (\S+)} $line -> end slack start]} {
+        lappend enables [list $slack $end $start]
+    }
+}
+close $input
+
+set table [open $out/gate_enables.txt w]
+puts $table [format "%8s  %-50s %s" slack "gate enable ([llength $enables] gates)" from]
+file delete $out/gate_enable_paths.txt
+foreach entry [lrange [lsort -real -index 0 $enables] 0 9] {
+    lassign $entry slack end start
+    puts $table [format "%8.1f  %-50s %s" $slack [string map {/u_icg/ENA {}} $end] [word_of $start]]
+    report_checks -to $end >> $out/gate_enable_paths.txt
+}
+close $table

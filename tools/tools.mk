@@ -18,7 +18,7 @@ $(SYNTH_DIR)/$(TOP).v: $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.t
 	SDC_FILE=$(SDC_FUNC) SDC_DIR=/opt/signoff \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
-	cat $(SYNTH_DIR)/summary.txt $(SYNTH_DIR)/worst_stages.txt
+	cat $(SYNTH_DIR)/summary.txt $(SYNTH_DIR)/worst_stages.txt $(SYNTH_DIR)/gate_enables.txt
 
 # simulation
 # SIM_RTL and SIM_DIR can name a changed copy of the RTL and a folder of its own for the
@@ -172,6 +172,31 @@ $(SIM_DIR)/model.log: tb/tcr_model_pkg.sv tests/model/tcr_model_check.sv tests/c
 
 tests/cases/tcr_model_vectors.svh: tests/model/tcr_model_vectors.py
 	python3 $<
+
+# Logic power on the sustained workload, estimated by synthesis from the activity at the
+# ports of the workload run. There is no clock tree, wire or macro in it, so it serves
+# to compare two versions of the RTL. POWER_COMMIT names a commit whose RTL is
+# estimated in place of the working tree's, with the same activity.
+POWER_DIR := $(BUILD)/power
+POWER_VCD := $(POWER_DIR)/workload.vcd
+POWER_COMMIT ?=
+POWER_OUT := $(POWER_DIR)/$(or $(POWER_COMMIT),tree)
+
+$(POWER_VCD): $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(POWER_DIR)
+	$(POPPY) --public-depth 2 -vcd $@ --top $(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) +test=workload \
+	  > $(POWER_DIR)/workload.log 2>&1 && grep -q '^BENCH PASS$$' $(POWER_DIR)/workload.log \
+	  || { tail -20 $(POWER_DIR)/workload.log; rm -f $@; exit 1; }
+
+.PHONY: power-estimate
+power-estimate: $(POWER_VCD)
+	rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)/source
+	$(if $(POWER_COMMIT),git archive $(POWER_COMMIT) rtl design.json | tar -x -C $(POWER_OUT)/source,cp -r rtl design.json $(POWER_OUT)/source)
+	cd $(POWER_OUT)/source && TOP=$(TOP) POWER_OUT=.. POWER_VCD=$(abspath $(POWER_VCD)) POWER_SCOPE=$(BENCH_TOP)/dut \
+	  SYNTH_THREADS=$(SIM_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SDC_FILE=$(abspath $(SDC_FUNC)) SDC_DIR=/opt/signoff \
+	  POWER_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
+	  gatesyn $(abspath tools/power.tcl) > ../power.log 2>&1 || { tail -20 ../power.log; exit 1; }
+	cat $(POWER_OUT)/power.txt
 
 # equivalence of a netlist with the RTL
 EQUIV_DIR ?= $(BUILD)/equiv
