@@ -232,11 +232,11 @@ sim-status-mutants:
 	  --runs status --jobs $(SIM_THREADS) --out $(BUILD)/status_mutants $(STATUS_MUTANTS)
 
 # Changed copies of the clock gates and their enables run in build/gating_mutants through
-# every testbench run, the test gates and reset full runs, and the idle run once it exists. A
-# gate enable stuck at 1 changes no result, so only a run that watches the gates can fail
-# on it. Each copy simulates on one thread, four copies at a time.
+# every testbench run and the test gates, reset full and idle runs. A gate enable stuck at
+# 1 changes no result, so only the idle run, which watches the gates, can fail on it. Each
+# copy simulates on one thread, four copies at a time.
 GATING_MUTANTS ?=
-GATING_MUTANT_RUNS := $(BENCH_TESTS) test-gates reset-full
+GATING_MUTANT_RUNS := $(BENCH_TESTS) test-gates reset-full idle
 
 .PHONY: sim-gating-mutants
 sim-gating-mutants:

@@ -59,6 +59,7 @@ run status_idle_verilator make sim-status-verilator
 run status_mutants make sim-status-mutants
 run test_gates make sim-test-gates
 run reset_full make sim-reset-full
+run gating_mutants make sim-gating-mutants
 run signoff_function signoff_function
 run mutant20_proof make prove-mutant20
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def

@@ -122,6 +122,12 @@ def judge_runs(mutant, copied, folder, runs):
             return False, f"runs failed: {' '.join(caught)}"
         return True, f"every run passed ({' '.join(passed)})"
 
+    # a listed miss is a mutant that the table says no run can catch; it fails once one does
+    if mutant["caught_by"] == ["missed"]:
+        if caught:
+            return False, f"listed as missed, but caught by {' '.join(caught)}"
+        return True, f"listed miss, every run passed ({' '.join(passed)})"
+
     def catches(entry):
         name, _, check = entry.partition(":")
         if name not in caught:
@@ -155,6 +161,7 @@ def main():
 
     passed = 0
     failed = 0
+    missed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = pool.map(lambda name: run(name, mutants[name], args.rtl.split(), pathlib.Path(args.out),
                                              args.runs.split()), names)
@@ -162,8 +169,9 @@ def main():
             print(f"{kind} mutant {name}: {'PASS' if ok else 'FAIL'}, {detail}", flush=True)
             passed += ok
             failed += not ok
+            missed += ok and mutants[name]["caught_by"] == ["missed"]
 
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed" + (f", {missed} of the passed are listed misses" if missed else ""))
     return 1 if failed else 0
 
 
