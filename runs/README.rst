@@ -189,3 +189,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - n/a
      - 0 judged markers
      - n/a
+   * - `gating-1 <gating-1.rst>`_
+     - 4811691
+     - GDS, clock gating by load condition and stage occupancy; sign-off power only
+     - +30.1 (routed, SS)
+     - 0
+     - +6.3 (routed, FF)
+     - 1 track
+     - 0 (router)
+     - 8,920
