@@ -413,12 +413,12 @@ clocked by ``adv`` alone. The
 quad collector's gates take ``adv`` into their enables on the core clock, not the
 clock of a stage group, so that every gate of the block is off in idle.
 
-Enables come from registers, through at most the head selects of the request and
-write queues and the issue spacing, because the gate latches its enable while the
-clock is low. The bank stations' address and data gates therefore open for the head
-request or the eligible head write of their bank, ahead of the issue decision. A load
-without an access changes nothing, since the macros take address and data only at the
-edge after an access.
+Enables are taken from registers through shallow logic, because the gate latches its
+enable while the clock is low. The bank stations' address and data gates therefore
+open for the head request or the eligible head write of their bank, ahead of the issue
+decision, and the deepest enable is the eligible head write, through the write
+queue's head select and the comparison of tickets. A load without an access changes
+nothing, since the macros take address and data only at the edge after an access.
 
 In idle, with both clocks running and no traffic, every gate is off. Of the 11,726
 flops of the synthesized netlist, 190 are on the free clocks: valid bits, pointers,
