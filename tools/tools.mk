@@ -134,6 +134,25 @@ $(SIM_DIR)/reset_full.log: $(SIM_RTL) $(RESET_FULL_FILES)
 	mkdir -p $(SIM_DIR)
 	$(call run_poppy,--top tcr_reset_full_tb $(SIM_RTL) $(RESET_FULL_FILES))
 	tail -2 $@
+# activity for the power report from gate-level runs of the layout's netlist
+# The cells run without delays from power-up X, like the scan run. The file lists stand
+# with the power report in the Makefile.
+POWER_DIR := $(BUILD)/power
+POWER_SIM = poppy sim --threads $(SIM_THREADS) --seed 1 --timescale 1ns/1ps --cache $(POWER_DIR)/cache -nospecify
+
+power_sim = @test -f $(POWER_NETLIST) || { echo "power $(1): FAIL, no $(POWER_NETLIST)"; exit 1; }; \
+  mkdir -p $(POWER_DIR); rm -f $@; start=$$(date +%s); \
+  $(POWER_SIM) $(2) --top tcr_activity_dump $(POWER_SIM_FILES) $(POWER_NETLIST) +activity_vcd=$@.run \
+    > $(POWER_DIR)/$(1)_sim.log 2>&1 \
+  && grep -q '^$(3)$$' $(POWER_DIR)/$(1)_sim.log \
+  || { tail -20 $(POWER_DIR)/$(1)_sim.log; rm -f $@.run; echo "power $(1): FAIL, the netlist run did not pass"; exit 1; }; \
+  mv $@.run $@; echo "power $(1): netlist run passed in $$(( $$(date +%s) - start )) s"
+
+$(POWER_DIR)/busy.vcd:
+	$(call power_sim,busy,--top $(BENCH_TOP) $(POWER_BUSY_FILES) $(call bench_plusargs,workload),BENCH PASS)
+
+$(POWER_DIR)/idle.vcd:
+	$(call power_sim,idle,-DTCR_DUT=tcr_idle_tb.dut --top tcr_idle_tb $(POWER_IDLE_FILES) +netlist +window_start_ns=$(IDLE_WINDOW_START_NS),IDLE PASS)
 
 # every testbench run again with a random extra edge in each synchronizer
 # A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL, and choose
