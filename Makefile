@@ -24,7 +24,7 @@ FLOW_DIR := $(BUILD)/flow
 NETLIST ?= $(BUILD)/synth/$(TOP).v
 export RESULTS := $(FLOW_DIR)
 export NETLIST SDC_FUNC SDC_SHIFT
-export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES TRACKS_TCL SITE TAP_CELL
+export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RC_TCL RCX_RULES TRACKS_TCL SITE TAP_CELL
 
 FLOW_SETTINGS := flow/common.tcl flow/config.mk flow/platform.mk
 
@@ -336,6 +336,40 @@ checks:
 hold-report: $(FLOW_DIR)/final.odb flow/hold_report.tcl
 	$(PNR) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_report.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/hold_report.log; exit 1; }
 	cat $(FLOW_DIR)/reports/hold_buffers.rpt
+
+# power at TT on the busy or the idle workload
+# The activity comes from a gate-level run of the layout's netlist. The layout's files are
+# only read, never made, so that this target cannot start a rebuild of the layout.
+# POWER_LAYOUT can name another folder that holds final.odb, final.v and final.spef.
+POWER_WORKLOAD ?= busy
+POWER_LAYOUT ?= $(FLOW_DIR)
+POWER_NETLIST := $(POWER_LAYOUT)/final.v
+POWER_SIM_FILES := $(CELL_MODELS) $(MAPPED_CELL_MODELS) $(SRAM_MODELS) tests/power/tcr_activity_dump.sv
+POWER_BUSY_FILES := rtl/tcr_pkg.sv $(filter-out tb/models/%,$(BENCH_FILES))
+POWER_IDLE_FILES := tests/idle/tcr_idle_pkg.sv tests/idle/tcr_idle_tb.sv
+POWER_NETLIST_STAMP := $(if $(wildcard $(POWER_NETLIST)),$(call stamp,power_netlist,$(POWER_NETLIST)))
+IDLE_WINDOW_START_NS := 2000
+POWER_SCOPE_busy := $(BENCH_TOP)/dut
+POWER_SCOPE_idle := tcr_idle_tb/dut
+POWER_BEGIN_idle := $(IDLE_WINDOW_START_NS)000
+
+$(POWER_DIR)/busy.vcd: $(POWER_SIM_FILES) $(POWER_BUSY_FILES) $(POWER_NETLIST_STAMP)
+$(POWER_DIR)/idle.vcd: $(POWER_SIM_FILES) $(POWER_IDLE_FILES) $(POWER_NETLIST_STAMP)
+
+.PHONY: power-report power-idle
+power-report: $(POWER_DIR)/$(POWER_WORKLOAD).vcd flow/power_report.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
+	@for file in final.odb final.spef; do \
+	  test -f $(POWER_LAYOUT)/$$file || { echo "power $(POWER_WORKLOAD): FAIL, no $(POWER_LAYOUT)/$$file"; exit 1; }; \
+	done
+	@mkdir -p $(FLOW_DIR)/logs
+	@POWER_WORKLOAD=$(POWER_WORKLOAD) POWER_LAYOUT=$(POWER_LAYOUT) POWER_VCD=$< \
+	  POWER_SCOPE=$(POWER_SCOPE_$(POWER_WORKLOAD)) POWER_BEGIN_PS=$(POWER_BEGIN_$(POWER_WORKLOAD)) IDLE_GATES=$(IDLE_GATES) \
+	  $(PNR) flow/power_report.tcl > $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log; echo "power $(POWER_WORKLOAD): FAIL"; exit 1; }
+	@grep '^power ' $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log
+
+power-idle:
+	$(MAKE) --no-print-directory power-report POWER_WORKLOAD=idle
 
 # worst setup paths of the reciprocal chain and the replay path on the extracted layout
 .PHONY: chain-report

@@ -21,6 +21,7 @@ cell_libs = $(foreach vt,$(addsuffix VT,$(VT_TAGS)), \
 
 SLOW_LIBS := $(strip $(call cell_libs,SS) $(MACRO_LIBS))
 FAST_LIBS := $(strip $(call cell_libs,FF) $(MACRO_LIBS))
+TYPICAL_LIBS := $(strip $(call cell_libs,TT) $(MACRO_LIBS))
 
 # parasitics and tracks
 RC_TCL := $(PLATFORM_DIR)/setRC.tcl
