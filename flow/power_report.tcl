@@ -26,7 +26,7 @@ if {$::env(POWER_BEGIN_PS) ne ""} {
 }
 read_vcd {*}$vcd_options $activity
 
-set annotated -1
+set annotated 0
 set unannotated -1
 with_output_to_variable annotation_text {
     report_activity_annotation
@@ -42,8 +42,8 @@ foreach line [split $annotation_text "\n"] {
         fail "activity annotation: unparsed line '$line'"
     }
 }
-if {$annotated < 0 || $unannotated < 0} {
-    fail "activity annotation: no counts"
+if {$unannotated < 0} {
+    fail "activity annotation: no count of unannotated pins"
 }
 set annotated_share [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
 if {$annotated_share < 98.0} {
