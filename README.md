@@ -71,8 +71,11 @@ check. Tags do not travel with this repository, so releases are named by commits
 The outline, frozen with the RTL: core 225.504 × 140.940 um, die 227.664 × 143.100 um.
 The 1.2 netlist fills it to 54.16% with taps (52% at RTL freeze); the design report
 now holds a netlist after the freeze to the frozen outline and gives its utilization
-as a figure. Power on the sustained workload is 60.2 mW at TT, 31.0 mW of it in the
-macros, whose figures are the specification's assumption. Every path through a macro
+as a figure. Power on the sustained workload is 60.2 mW at TT. Of it, 31.0 mW is
+counted to the macros: the 11.0 mW that their typical-only views state, and the
+specification's assumption of 20.0 mW at full rate, which sign-off adds on top. The
+logic draws 29.1 mW on the workload and 16.9 mW with the ports idle (run power-1,
+`make power-report` and `make power-idle`). Every path through a macro
 rests on the kit's typical-only SRAM view with a 10% derate, so those figures are
 estimates.
 
@@ -155,6 +158,11 @@ and not changed in this release:
   of them; runs/release-1.1.rst lists them.
 
 - The four lowest bits of `lod_bias` never change a result.
+- The logic draws 16.9 mW in idle, 58% of its power on the workload, because 10,009 of
+  the 11,730 register clock pins still toggle: 5,633 flops sit behind the seven
+  datapath stage gates, which `adv` enables whenever the east output register is free,
+  and 4,297 are enable registers on the free-running clock (run power-1). The idle
+  testbench lists the seven gates in `tests/cases/idle_gates.tsv`.
 - The global route over the north bank under the coefficient pins: the coefficient
   port nets no longer cross it (M6 use 70%, against 76% in releases 1.0 and 1.1, run
   route-3), but the banks' write data and address still fill single M6 gcells at the
@@ -236,6 +244,7 @@ command is
 which runs the model self-check, the latency test, the reciprocal unit run and its
 mutants, the status run in four states and in Verilator and its mutants, every
 testbench run again with a
+mutants, the idle testbench with every clock gate watched, every testbench run again with a
 random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3) and without
 it (`make sim`), both with the crossing checker of `tests/crossings` bound, mutant 103
 against that checker, the proof of mutant 20 (`make prove-mutant20`), the
@@ -256,6 +265,8 @@ these need and calls it.
 | `make equiv-final` | equivalence of the routed netlist |
 | `make prove-mutant20` | model check that mutant 20 of the cube front changes no port of the datapath |
 | `make sim-recip` | the reciprocal alone against the model and exact division |
+| `make sim-idle` | the idle testbench on the RTL, which fails for any clock gate that pulses in idle unless `tests/cases/idle_gates.tsv` lists it with its reason |
+| `make power-report`, `make power-idle` | power at TT by group, unit and register from a gate-level run of the layout's netlist on the workload or in idle; `POWER_LAYOUT` names a folder with another layout's `final.odb`, `final.v` and `final.spef` |
 | `make sim-recip-mutants` | the testbench and the reciprocal unit run on changed copies of the RTL (`tests/cases/recip_mutants.tsv`), each of which must fail the runs named for it |
 | `make sim-status` | `STATUS` read against one quad at a time, the core's snapshot swept over the quad's path; `make sim-status-verilator` runs it in Verilator |
 | `make sim-status-mutants` | the status run on changed copies of the RTL (`tests/cases/status_mutants.tsv`), each of which must fail the checks named for it |
