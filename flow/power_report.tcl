@@ -300,6 +300,7 @@ proc register_group {name} {
 
 set registers {}
 set register_sources {}
+set register_kinds {}
 set register_clock_pins {}
 dict for {name inst} $instances {
     if {[dict get $cell_group $name] ne "registers"} continue
@@ -310,6 +311,7 @@ dict for {name inst} $instances {
     }
     set source [dict get $clock_source $name]
     dict set register_sources $group $source 1
+    dict set register_kinds $group [expr {[string match {*$_DFFE_*} $name] ? "enable" : "plain"}] 1
     dict lappend register_clock_pins $group $name
 }
 
@@ -366,10 +368,11 @@ dict for {group values} $registers {
 }
 set report [open [report_file power_${workload}_registers.rpt] w]
 puts $report "registers of the $workload workload by RTL name, mW at TT"
-puts $report [format "%-60s %6s %9s %10s  %s" register flops mW "mW/flop" "clock gate"]
+puts $report [format "%-60s %6s %9s %10s  %-14s %s" register flops mW "mW/flop" kind "clock gate"]
 foreach row [lsort -real -decreasing -index 4 $rows] {
     lassign $row group internal switching leakage total count
-    puts $report [format "%-60s %6d %9.4f %10.6f  %s" $group $count $total [expr {$total / $count}] \
+    puts $report [format "%-60s %6d %9.4f %10.6f  %-14s %s" $group $count $total [expr {$total / $count}] \
+        [join [dict keys [dict get $register_kinds $group]] ","] \
         [join [lmap source [dict keys [dict get $register_sources $group]] {
             expr {$source in {clk pclk} ? "none ($source)" : $source}
         }] ", "]]
@@ -433,7 +436,14 @@ if {$workload eq "idle"} {
             if {[dict exists $reasons $source]} {
                 lappend why "$source: [dict get $reasons $source]"
             } elseif {$source in {clk pclk}} {
-                lappend why "on the free-running $source"
+                set kinds [dict keys [dict get $register_kinds $group]]
+                if {$kinds eq "enable"} {
+                    lappend why "an enable register on the free-running $source"
+                } elseif {$kinds eq "plain"} {
+                    lappend why "a register loaded on every edge of the free-running $source"
+                } else {
+                    lappend why "enable and plain registers on the free-running $source"
+                }
             } else {
                 lappend why "$source, a gate that the idle list does not name"
             }
