@@ -56,6 +56,11 @@ its RTL, at the outline, pins and pin order of releases 1.0 and 1.1. For the chi
   within 7.0 ps of the mean arrival at SS and 12.4 ps at FF; 60.2 mW on the sustained
   workload at TT; 1.26% of static drop (8.79 mV). These supersede the release 1.0
   figures of the tables below.
+- Power when idle (run power-1): with both clocks running, both resets done and no
+  transfer on any port, the block draws 19.0 mW at TT, 16.9 mW of it in the logic and
+  2.1 mW of leakage in the SRAM views. No macro is accessed, so the specification's
+  assumption for the macros at full rate does not apply. On the sustained workload the
+  logic draws 29.1 mW. The SRAM figures are estimates.
 - Spare cells for a metal-only fix: 46 clusters of twelve cells, each two NAND2x1, two
   NOR2x1, two INVx1, one BUFx2, one AOI21x1, one OAI21x1, one AO22x1 and two
   DFFHQNx1, all RVT, with every input on the cluster's own TIELOx1 (``spare_N_low``).

@@ -8,7 +8,7 @@ layout with the ports idle.
 
 The release 1.2 layout (run release-1.2, commit b4efc52) was copied into ``build/flow``
 (``final.odb``, ``final.v``, ``final.spef``), and ``make power-report`` and
-``make power-idle`` were run on it with the scripts of commit 2f76303. No stage of the
+``make power-idle`` were run on it with the scripts of commit 72b0726. No stage of the
 layout was run.
 
 What the figures rest on:
@@ -217,13 +217,18 @@ gate).
      - Flops
      - mW in idle
      - Reason in the RTL
-   * - ``clk``, no gate
-     - 4,297
-     - 4.711
+   * - ``clk``, no gate, enable registers
+     - 4,136
+     - 4.497
      - enable registers on the free-running clock: the operand buffer's entries
        (1,732), the bank stations' write data (``data_q``, 768), the write
-       path's queue and north word (535), the crossbar's ``data_q`` (433) and the
-       request port's queue (237), among others
+       path's queue and north word (535), the crossbar's ``data_q`` (433) and
+       pipe fields (189), and the request port's queue (237), among others
+   * - ``clk``, no gate, plain registers
+     - 161
+     - 0.215
+     - loaded on every clock: the status counters (``quads``, ``stalls``,
+       ``replays``), valids, credits and the reset synchronizer
    * - ``u_datapath.u_gate_recip``
      - 1,439
      - 1.676
