@@ -29,7 +29,8 @@ module tcr_idle_gate_check (
   always @(window_closed) begin
     gates[path] = '{pulses: pulses, clocks: clocks, listed: reasons.exists(path)};
     if (pulses == 0) begin
-      $display("idle gate %s: off, 0 pulses in %0d clocks", path, clocks);
+      $display("idle gate %s: off, 0 pulses in %0d clocks%s", path, clocks,
+               reasons.exists(path) ? ", listed though off" : "");
     end else if (reasons.exists(path)) begin
       $display("idle gate %s: pulses %0d in %0d clocks, listed (%s)", path, pulses, clocks, reasons[path]);
     end else begin

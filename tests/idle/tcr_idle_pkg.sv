@@ -1,6 +1,5 @@
 package tcr_idle_pkg;
 
-  // gate path below the design instance, such as u_datapath.u_gate_array
   typedef struct {
     int pulses;
     int clocks;
@@ -9,6 +8,7 @@ package tcr_idle_pkg;
 
   bit window_open = 1'b0;
   event window_closed;
+  // by path below the design instance, such as u_datapath.u_gate_array
   gate_t gates[string];
   string reasons[string];
   bit list_read = 1'b0;
