@@ -152,7 +152,7 @@ $(POWER_DIR)/busy.vcd:
 	$(call power_sim,busy,--top $(BENCH_TOP) $(POWER_BUSY_FILES) $(call bench_plusargs,workload),BENCH PASS)
 
 $(POWER_DIR)/idle.vcd:
-	$(call power_sim,idle,-DTCR_DUT=tcr_idle_tb.dut --top tcr_idle_tb $(POWER_IDLE_FILES) +netlist +window_start_ns=$(IDLE_WINDOW_START_NS),IDLE PASS)
+	$(call power_sim,idle,-DTCR_DUT=tcr_idle_tb.dut --top tcr_idle_tb $(POWER_IDLE_FILES) +netlist +window_start_ns=$(IDLE_WINDOW_START_NS) +activity_from_ns=$(IDLE_WINDOW_START_NS),IDLE PASS)
 
 # every testbench run again with a random extra edge in each synchronizer
 # A check can point JITTER_RTL and JITTER_DIR at a changed copy of the RTL, and choose
