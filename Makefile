@@ -351,7 +351,6 @@ POWER_NETLIST_STAMP := $(if $(wildcard $(POWER_NETLIST)),$(call stamp,power_netl
 IDLE_WINDOW_START_NS := 2000
 POWER_SCOPE_busy := $(BENCH_TOP)/dut
 POWER_SCOPE_idle := tcr_idle_tb/dut
-POWER_BEGIN_idle := $(IDLE_WINDOW_START_NS)000
 
 $(POWER_DIR)/busy.vcd: $(POWER_SIM_FILES) $(POWER_BUSY_FILES) $(POWER_NETLIST_STAMP)
 $(POWER_DIR)/idle.vcd: $(POWER_SIM_FILES) $(POWER_IDLE_FILES) $(POWER_NETLIST_STAMP)
@@ -363,7 +362,7 @@ power-report: $(POWER_DIR)/$(POWER_WORKLOAD).vcd flow/power_report.tcl $(FLOW_SE
 	done
 	@mkdir -p $(FLOW_DIR)/logs
 	@POWER_WORKLOAD=$(POWER_WORKLOAD) POWER_LAYOUT=$(POWER_LAYOUT) POWER_VCD=$< \
-	  POWER_SCOPE=$(POWER_SCOPE_$(POWER_WORKLOAD)) POWER_BEGIN_PS=$(POWER_BEGIN_$(POWER_WORKLOAD)) IDLE_GATES=$(IDLE_GATES) \
+	  POWER_SCOPE=$(POWER_SCOPE_$(POWER_WORKLOAD)) IDLE_GATES=$(IDLE_GATES) \
 	  $(PNR) flow/power_report.tcl > $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log; echo "power $(POWER_WORKLOAD): FAIL"; exit 1; }
 	@grep '^power ' $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log

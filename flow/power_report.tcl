@@ -19,12 +19,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set corner [sta::cmd_corner]
 
-# activity of the gate-level run
-set vcd_options [list -nets -scope $::env(POWER_SCOPE)]
-if {$::env(POWER_BEGIN_PS) ne ""} {
-    lappend vcd_options -begin_time $::env(POWER_BEGIN_PS)
-}
-read_vcd {*}$vcd_options $activity
+# activity of the gate-level run, over the whole of the dump
+read_vcd -scope $::env(POWER_SCOPE) $activity
 
 set annotated 0
 set unannotated -1
@@ -325,7 +321,7 @@ set heading [format "%-30s %7s %9s %9s %9s %9s %7s" "" cells internal switching 
 set report [open [report_file power_$workload.rpt] w]
 puts $report "power of the $workload workload at TT (0.7 V, 25 C), func mode, clk 909 ps"
 puts $report "layout $layout/final.odb, parasitics $layout/final.spef"
-puts $report "activity $activity, scope $::env(POWER_SCOPE)[expr {$::env(POWER_BEGIN_PS) ne "" ? ", from $::env(POWER_BEGIN_PS) ps" : ""}]"
+puts $report "activity $activity, scope $::env(POWER_SCOPE)"
 puts $report [format "annotated %d of %d pins (%.2f%%)" $annotated [expr {$annotated + $unannotated}] $annotated_share]
 puts $report ""
 puts $report "groups, mW"
