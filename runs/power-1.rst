@@ -8,17 +8,17 @@ layout with the ports idle.
 
 The release 1.2 layout (run release-1.2, commit b4efc52) was copied into ``build/flow``
 (``final.odb``, ``final.v``, ``final.spef``), and ``make power-report`` and
-``make power-idle`` were run on it with the scripts of commit 72b0726. No stage of the
+``make power-idle`` were run on it with the scripts of commit 6fa504b. No stage of the
 layout was run.
 
 What the figures rest on:
 
 - Activity from gate-level runs of the routed netlist with the kit's cell models and no
   delays, four-state from power-up X. The busy run is the bench's ``+test=workload``
-  (6.04 us of simulated time, 109 s) and ends with BENCH PASS. The idle run is the idle
+  (6.04 us of simulated time, 112 s) and ends with BENCH PASS. The idle run is the idle
   testbench (``tests/idle``), whose window of 4,096 core clocks opens at the first
-  ``clk`` edge after 2,000 ns (46 s, IDLE PASS). Only the window is read. Every one of
-  the 253,068 pins was annotated from the VCD in both runs. Glitches are left out.
+  ``clk`` edge after 2,000 ns (36 s, IDLE PASS). Its dump starts at 2,000 ns. Every one
+  of the 253,068 pins was annotated from the VCD in both runs. Glitches are left out.
 - The TT Liberty of every Vt (0.7 V, 25 C), the functional constraints, and the SPEF
   that the final stage extracted. That extraction uses the platform's one set of rules,
   which has a single nominal model and serves every corner, so it stands for the
@@ -30,12 +30,13 @@ Busy against sign-off
 
 The report gives 40.156 mW for the block, 11.012 mW of it in what the SRAM views state
 (8.919 mW internal, 2.062 mW leakage), and 29.143 mW of logic. Sign-off recorded
-60.156 mW, which is the same 40.156 mW plus the specification's assumption for the
-macros, so its macro part is 31.012 mW and its logic part 29.144 mW. The logic figure
-agrees with sign-off to 0.001 mW, because both read the same layout, parasitics and
-Liberty with activity from a zero-delay run of the same workload. It is 0.06 mW below
-the 29.2 mW quoted from sign-off only because that figure is 60.2 less 31.0, both
-rounded.
+60.156 mW (``runs/signoff.csv``), which is 40.156 mW plus the specification's
+assumption for the macros to the last digit, so its macro part is 31.012 mW and its
+logic part 29.144 mW. The two logic figures agree to 0.001 mW: both take the routed
+layout with its parasitics at TT and activity from a run of the same workload without
+cell delays, as sign-off's own note on its power check says. The report's figure is
+0.06 mW below the 29.2 mW quoted from sign-off only because that figure is 60.2 less
+31.0, both rounded.
 
 Note that the specification's assumption is 20.0 mW for the eight 256x64 and eight
 256x32 macros (8 x 1.5 mW plus 8 x 1.0 mW), not 31.0 mW. Sign-off adds it to the
