@@ -362,7 +362,7 @@ power-report: $(POWER_DIR)/$(POWER_WORKLOAD).vcd flow/power_report.tcl $(FLOW_SE
 	done
 	@mkdir -p $(FLOW_DIR)/logs
 	@POWER_WORKLOAD=$(POWER_WORKLOAD) POWER_LAYOUT=$(POWER_LAYOUT) POWER_VCD=$< \
-	  POWER_SCOPE=$(POWER_SCOPE_$(POWER_WORKLOAD)) IDLE_GATES=$(IDLE_GATES) \
+	  POWER_SCOPE=$(POWER_SCOPE_$(POWER_WORKLOAD)) POWER_LIMITS=signoff/$(TOP).limits.toml IDLE_GATES=$(IDLE_GATES) \
 	  $(PNR) flow/power_report.tcl > $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log; echo "power $(POWER_WORKLOAD): FAIL"; exit 1; }
 	@grep '^power ' $(FLOW_DIR)/logs/power_$(POWER_WORKLOAD).log

@@ -273,19 +273,31 @@ if {abs($sum_total - $design_total) > 1e-3 * $design_total} {
 set macro_tool [expr {[dict exists $groups macros] ? [lindex [dict get $groups macros] 3] : 0.0}]
 set logic [expr {$design_total - $macro_tool}]
 
-# the specification's assumption for the macros at full rate
+# the specification's assumption for the macros at full rate, from the limits
+set limits [open $::env(POWER_LIMITS)]
+set limits_text [read $limits]
+close $limits
+if {![regexp {macro_mw\s*=\s*\{([^\}]*)\}} $limits_text -> assumption]} {
+    fail "no macro_mw in $::env(POWER_LIMITS)"
+}
+set macro_mw {}
+foreach entry [split $assumption ","] {
+    if {![regexp {^\s*(\w+)\s*=\s*([0-9.]+)\s*$} $entry -> master value]} {
+        fail "$::env(POWER_LIMITS): unparsed macro_mw entry '$entry'"
+    }
+    dict set macro_mw $master $value
+}
 set macro_assumed 0.0
 set macro_counts {}
-foreach master $macro_masters {
-    dict set macro_counts $master 0
-}
 dict for {name inst} $instances {
     set master [master_of $inst]
-    if {$master in $macro_masters} {
-        dict incr macro_counts $master
+    if {$master ni $macro_masters} continue
+    if {![dict exists $macro_mw $master]} {
+        fail "no assumed power for $master in $::env(POWER_LIMITS)"
     }
+    dict incr macro_counts $master
+    set macro_assumed [expr {$macro_assumed + [dict get $macro_mw $master]}]
 }
-set macro_assumed [expr {1.5 * [dict get $macro_counts fakeram_256x64] + 1.0 * [dict get $macro_counts fakeram7_256x32]}]
 
 # registers by RTL name
 proc register_group {name} {
@@ -351,8 +363,8 @@ foreach {unit pattern} [concat $unit_patterns {unassigned {}}] {
 puts $report ""
 puts $report "macros"
 puts $report [format "  by the SRAM views             %9.3f mW" $macro_tool]
-puts $report [format "  assumed at full rate          %9.3f mW (%d x 1.5 mW, %d x 1.0 mW)" $macro_assumed \
-    [dict get $macro_counts fakeram_256x64] [dict get $macro_counts fakeram7_256x32]]
+puts $report [format "  assumed at full rate          %9.3f mW (%s)" $macro_assumed \
+    [join [lmap {master count} $macro_counts {format "%d x %s at %s mW" $count $master [dict get $macro_mw $master]}] ", "]]
 puts $report ""
 puts $report [format "logic power (total without macros) %.3f mW" $logic]
 close $report
