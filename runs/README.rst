@@ -199,7 +199,7 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0 (router)
      - 8,920
    * - `power-1 <power-1.rst>`_
-     - 6fa504b
+     - 13617a0
      - power at TT on the release 1.2 layout, by group and unit: 29.143 mW of logic on the workload (sign-off 29.144), 16.942 mW in idle
      - n/a
      - n/a

@@ -8,7 +8,7 @@ layout with the ports idle.
 
 The release 1.2 layout (run release-1.2, commit b4efc52) was copied into ``build/flow``
 (``final.odb``, ``final.v``, ``final.spef``), and ``make power-report`` and
-``make power-idle`` were run on it with the scripts of commit 6fa504b. No stage of the
+``make power-idle`` were run on it with the scripts of commit 13617a0. No stage of the
 layout was run.
 
 What the figures rest on:
