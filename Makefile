@@ -52,25 +52,26 @@ $(eval $(call stage_rule,spares,detail_place,$(SDC_FUNC)))
 
 # clock tree to the final database
 STAGE_TIMING := flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
-$(eval $(call stage_rule,detail_place,cts,$(STAGE_TIMING)))
+$(eval $(call stage_rule,detail_place,cts,$(STAGE_TIMING) flow/scan_order.tcl))
 $(eval $(call stage_rule,cts,global_route,$(STAGE_TIMING)))
 $(eval $(call stage_rule,global_route,detail_route,$(SDC_FUNC) $(SDC_SHIFT)))
 
-# eco on the routed database, one mode and corner a session: hold in both modes at the
-# fast corner, then setup at the slow one
+# eco on the routed database, one mode and corner a session: power recovery at the slow
+# corner, hold in both modes at the fast corner, then setup at the slow one
 define eco_rule
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(1).odb $(call stamp,$(2),flow/eco.tcl flow/eco_route.tcl $(FLOW_SETTINGS) $(STAGE_TIMING))
 	ECO_FROM=$(1) ECO_STAGE=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_CHECK=$(5) \
 	  $$(PNR) flow/eco.tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 	grep -h '^$(2)' $(FLOW_DIR)/logs/$(2).log
 endef
-$(eval $(call eco_rule,detail_route,eco_hold_func,func,fast,hold))
+$(eval $(call eco_rule,detail_route,eco_power,func,slow,power))
+$(eval $(call eco_rule,eco_power,eco_hold_func,func,fast,hold))
 $(eval $(call eco_rule,eco_hold_func,eco_hold_shift,shift,fast,hold))
 $(eval $(call eco_rule,eco_hold_shift,eco_setup,func,slow,setup))
 $(eval $(call stage_rule,eco_setup,fill))
 $(eval $(call stage_rule,fill,final))
 
-$(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/eco_hold_func.odb $(FLOW_DIR)/eco_hold_shift.odb $(FLOW_DIR)/eco_setup.odb: private THREADS = 8
+$(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/eco_power.odb $(FLOW_DIR)/eco_hold_func.odb $(FLOW_DIR)/eco_hold_shift.odb $(FLOW_DIR)/eco_setup.odb: private THREADS = 8
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 
 # GDS with the cells' own layouts; the SRAMs have none and stay empty

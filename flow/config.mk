@@ -40,19 +40,30 @@ export SPARE_CLUSTER_CELLS := 13
 # scan
 export SCAN_CHAINS := 8
 export LOCKUP_CELL := DLLx1_ASAP7_75t_R
+# after the tree, a chain steps to a leaf whose clock is at most this much later (ps)
+export SCAN_LEAF_STEP := 10
+# and takes a lockup latch to a leaf whose clock is not this much earlier (ps)
+export SCAN_LOCKUP_MARGIN := 20
 
 # clock tree
 export MIN_CLOCK_LAYER := M4
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW := 50
+# srams clocked this much ahead of the registers, for the hold at their inputs (ps)
+export SRAM_CLOCK_ADVANCE := 40
 export CLOCK_INSERTION_MAX := 350
 export CLOCK_SKEW_MAX := 80
 export PORT_REGISTER_OFFSET_MAX := 30
 
 # timing repair
 export SETUP_MARGIN := 15
-export HOLD_MARGIN := 5
+# share of the paths with slack that give it up for power, after the tree and on the
+# routed database
+export POWER_RECOVERY := 100
+# Hold is repaired to its margin only on the routed database (ECO_HOLD_MARGIN), since
+# the estimates before routing call for cells that the extracted layout doesn't need.
+export HOLD_MARGIN := 0
 
 # routing
 export ROUTING_ADJUSTMENT := 0.25

@@ -21,6 +21,22 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 read_constraints [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 slack_report ${stage}_before
 
+# power: slack beyond the setup margin goes to cells of a higher threshold voltage or a
+# smaller size of the same footprint, which the routes still fit
+if {$check eq "power"} {
+    set before [eco_snapshot]
+    global_route -start_incremental
+    repair_timing -recover_power $::env(POWER_RECOVERY) -match_cell_footprint \
+        -setup_margin $::env(ECO_SETUP_MARGIN)
+    set added [eco_route $before $stage]
+    puts "$stage: $::eco_swapped cells swapped in place for another threshold voltage"
+    save_stage $stage
+    eco_cell_report $stage $added
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    slack_report ${stage}_after
+    exit
+}
+
 set side [dict get {hold min setup max} $check]
 set margin [dict get [list hold $::env(ECO_HOLD_MARGIN) setup $::env(ECO_SETUP_MARGIN)] $check]
 if {[worst_slack -$side] >= $margin} {

@@ -16,6 +16,7 @@ proc eco_snapshot {} {
 # The wires of every net that touches a new, resized or moved cell are taken up, so that
 # the router lays them again; nets of removed cells are in the list from before. Returns
 # the names of the new cells.
+set ::eco_swapped 0
 proc eco_route {before name} {
     set block [ord::get_db_block]
     set touched {}
@@ -24,7 +25,14 @@ proc eco_route {before name} {
         set inst_name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         if {[dict exists $before $inst_name]} {
-            set kept [expr {[lrange [dict get $before $inst_name] 0 2] eq $now}]
+            set then [lrange [dict get $before $inst_name] 0 2]
+            set kept [expr {$then eq $now}]
+            # a cell swapped for its twin of another threshold voltage keeps its routes
+            set flavour {_ASAP7_75t_(R|L|SL)$}
+            if {!$kept && [lrange $then 1 2] eq [lrange $now 1 2] && [regsub $flavour [lindex $then 0] {}] eq [regsub $flavour [lindex $now 0] {}]} {
+                set kept 1
+                incr ::eco_swapped
+            }
             dict unset before $inst_name
             if {$kept} continue
         } else {
