@@ -293,6 +293,9 @@ equiv-final:
 
 # place and route, and pictures
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+# The router's tree builder turns the latency that the clock tree stage sets on the
+# sram clock pins into skew, so that the srams are clocked ahead of the registers.
+export CTS_LATENCY_ARGS := -latency_as_skew
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # project checks: scan shift and four-state reset simulations
