@@ -201,7 +201,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {$previous ne "" && ![string match scan_lockup_* [$inst getName]] && ![string match scan_lockup_* [$previous getName]]} {
             set from [[$previous findITerm CLK] getNet]
             set to [[$inst findITerm CLK] getNet]
-            if {$from ne $to && [leaf_arrival $inst] > [leaf_arrival $previous] - $lockup_margin} {
+            # a synchronizer's first stage must drive its second stage and nothing else
+            set first_stage [string match *first_stage* [$previous getName]]
+            if {$from ne $to && !$first_stage && [leaf_arrival $inst] > [leaf_arrival $previous] - $lockup_margin} {
                 set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_[incr lockups]"]
                 [$latch findITerm CLK] connect $from
                 lappend latched $latch
@@ -212,8 +214,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set ordered $latched
 
-    # connect each scan input to the output of the element before it
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # connect each scan input to the output of the element before it, the first to what
+    # drove the old first, which is the scan input's port buffer
+    set first [lindex $members 0]
+    set net [[$first findITerm [expr {[string match scan_lockup_* [$first getName]] ? "D" : "SI"}]] getNet]
     set previous ""
     foreach inst $ordered {
         set term [expr {[string match scan_lockup_* [$inst getName]] ? [$inst findITerm D] : [$inst findITerm SI]}]
