@@ -77,3 +77,6 @@ export PHYSICAL_ONLY_CELLS := $(FILL_CELLS) $(TAP_CELL)
 # setup at the slow one, each repaired where it has less than this in hand
 export ECO_HOLD_MARGIN := 5
 export ECO_SETUP_MARGIN := 20
+# slew and load kept this share under their limits on the routed database, since
+# sign-off's extraction at the slow corner reads long nets slower than the flow's (%)
+export ECO_SLEW_MARGIN := 20

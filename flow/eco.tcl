@@ -21,11 +21,19 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 read_constraints [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 slack_report ${stage}_before
 
-# power: slack beyond the setup margin goes to cells of a higher threshold voltage or a
-# smaller size of the same footprint, which the routes still fit
+# Slew and load on the extracted routes first, since the repairs before routing judged
+# wires by estimates. Then slack beyond the setup margin goes to cells of a higher
+# threshold voltage or a smaller size of the same footprint, which the routes still fit.
 if {$check eq "power"} {
     set before [eco_snapshot]
     global_route -start_incremental
+    # The test controls' trees are constant under case analysis, so the repairs before
+    # routing could shrink them for area: they are repaired with it lifted.
+    set test_controls [get_ports {test_mode scan_en}]
+    unset_case_analysis $test_controls
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    set_case_analysis 0 $test_controls
+    detailed_placement
     repair_timing -recover_power $::env(POWER_RECOVERY) -match_cell_footprint \
         -setup_margin $::env(ECO_SETUP_MARGIN)
     set added [eco_route $before $stage]
