@@ -10,7 +10,13 @@ after that release and in the layout of release 1.1 by a functional ECO. F2 is a
 difference between release 1.1 and its specification, settled by restating the rule.
 C1 to C5 are the findings of the review of the release 1.2 reciprocal change, which
 worked the error bound at every fraction, the stages against 909 ps, the replay path
-through the deeper array and the spanning quad's clocks, and found no fault above low.
+through the deeper array and the spanning quad's clocks, and found no fault above low. G1 to
+G3 are the findings of the review of the release 1.3 clock gating, which ran the gated
+RTL beside release 1.2 on the same random traffic (all four modes, spanning cube quads,
+writes, back-pressure of 1 to 30 clocks, APB accesses, core resets at any phase and APB
+resets alone) for 7.06 million clocks over 40 seeds, compared every port, ``STATUS``,
+``ERR`` and the counters at every clock, and found no difference and no fault above
+low. That comparison testbench is not kept in the repository.
 
 That review found no fault in the bound or in any identity over all 2^23 fractions, at
 the exponent edges, in the stage-by-stage synthesis estimates (stage 5 the tightest,
@@ -320,6 +326,44 @@ commit 363f507, or at the commit that the row names.
        874 lie further in (0x3F7FFFE0 and 0x36000000 for the direction above). With the
        expected edge of the Y faces inverted in a copy of the testbench, exactly those
        192 coordinates fail.
+   * - G1
+     - low
+     - The plan said that a gate opens only for its group's load. With ``res_ready``
+       held at 0 and requests arriving, the credits run out and the head request
+       waits, and the address gates of the banks that it names open at every clock of
+       the stall: in one run ``u_bank[1].u_address_gate`` pulsed 995 times in 2,964
+       stalled clocks, against 8 pulses of that bank's SRAM gate. The address
+       register then loads the same address again, which changes nothing.
+     - The plan (section Clocks) says that the address gates open for the head
+       request of their bank ahead of the issue decision, and so also while it waits.
+       The microarchitecture already said so.
+     - the comparison with release 1.2 above, with a counter of gate pulses bound to
+       the bank stations
+     - no difference at any port or register read. The cost is 8 flops a bank clocked
+       while the head request waits.
+   * - G2
+     - low
+     - The microarchitecture said that every enable comes from registers through at
+       most the head selects and the issue spacing. Four gates take more: the request
+       register's from ``req_valid`` and the North register's from ``coef_valid``,
+       straight from their ports, the first crossbar stage's from the whole issue
+       decision, and the operand buffer entries' from ``push`` through ``op_take``.
+       The plan derived a port-to-gate budget for the East port alone.
+     - The microarchitecture (section Clock gating) names the four gates. The plan
+       (section East port) gives the budgets from ``req_valid`` (562 ps) and
+       ``coef_valid`` (427 ps) to the gate, before its setup.
+     - synthesis report of the worst slacks into gate enables (``make synth``)
+     - worst synthesized slack into a gate enable +190.3 ps
+       (``u_bank[6].u_address_gate``)
+   * - G3
+     - low
+     - The microarchitecture said that gates of registers without a reset have no
+       reset term, but ``u_datapath.u_gate_operand`` (``op_take`` or ``rst``) and
+       ``u_east_port.u_skid_gate`` (``push`` or ``rst``) clock only such registers and
+       take the reset. They only add edges while the reset is held.
+     - The paragraph names the two gates. The RTL is unchanged.
+     - the gate table of the microarchitecture against the RTL
+     - fixed in the document
 
 Surviving mutants
 -----------------

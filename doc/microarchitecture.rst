@@ -401,8 +401,9 @@ Every register group that does not load at every edge is clocked through
 ``tcr_clock_gate``, whose test enable is ``test_mode``. A gate's enable is the load
 condition of its group, so the group's registers have no feedback multiplexer. The
 logic reset joins the enable of every gate that clocks a register with a synchronous
-reset, so that the reset clears it whatever the traffic. Gates of registers without a
-reset have no reset term.
+reset, so that the reset clears it whatever the traffic. Two gates of registers without
+a reset also take it (``u_datapath.u_gate_operand`` and ``u_east_port.u_skid_gate``),
+which only adds edges while the reset is held.
 
 A datapath stage group clocks while ``adv`` is 1 (``adv`` without the hold, ahead of
 the replay stage) and a beat is in the group or in the stage that feeds it. A bubble
@@ -414,7 +415,11 @@ quad collector's gates take ``adv`` into their enables on the core clock, not th
 clock of a stage group, so that every gate of the block is off in idle.
 
 Enables are taken from registers through shallow logic, because the gate latches its
-enable while the clock is low. The bank stations' address and data gates therefore
+enable while the clock is low. Four gates are the exceptions: the request register's
+gate takes ``req_valid`` and the North register's ``coef_valid`` straight from their
+ports (plan, section East port, gives their budgets), the first crossbar stage's gate
+takes the issue decision, and the operand buffer's entry gates take ``push``, which
+passes through ``op_take``. The bank stations' address and data gates
 open for the head request or the eligible head write of their bank, ahead of the issue
 decision, and the deepest enable is the eligible head write, through the write
 queue's head select and the comparison of tickets. A load without an access changes

@@ -225,6 +225,10 @@ enable on one pin. The transfer is therefore seen at the edge at which it happen
 ``res_valid`` falls, or the next result is loaded, at that edge. Only the copy that
 stops the stage groups passes through the ``adv`` register. The path from the port
 to the clock gate's enable must close within the East input budget of about 490 ps.
+Two more gates take a port directly: the request register's gate takes ``req_valid``,
+which leaves 909 - 320 - 27 = 562 ps to the gate's setup, and the North register's
+gate takes ``coef_valid``, which leaves 909 - 455 - 27 = 427 ps. Both gates sit where
+the tree reaches the port registers, near the mean arrival.
 ``adv`` is registered at each edge from the occupancy that the port will have after
 that edge, and that occupancy is computed with the unregistered ``res_ready``, so the
 round trip from ``res_ready`` to the last stage group is one clock. The datapath
@@ -349,9 +353,10 @@ both sides of the field and in the east region. The SRAMs hang on the register t
 not on a tree of their own. Each bank's stations are clocked from the same branch as
 its macros. Clock gates (the kit's ICG cell) gate each bank's SRAMs, each pipeline
 stage group and each register group that does not load at every edge, 70 gates in
-all. A gate opens only for its group's load, and a stage group's gate only while the
-group holds a beat or one enters it, so every gate is off in idle (microarchitecture,
-section Clock gating). ``pclk`` has its own small tree near the APB registers.
+all. A gate opens for its group's load, and a stage group's gate only while the group
+holds a beat or one enters it, so every gate is off in idle (microarchitecture,
+section Clock gating). The bank stations' address gates open for the head request of
+their bank ahead of the issue decision, so they also open while that request waits. ``pclk`` has its own small tree near the APB registers.
 
 ==============================================================  ===========  ===============
 Target                                                          Corner       Value
