@@ -304,12 +304,18 @@ design-report:
 	done; \
 	exit $$status
 
+# release 1.3 targets that sign-off doesn't measure: hold cells at most half of release
+# 1.2's 4,187, and in idle nine in ten register clock pins behind a gate that is off
+export HOLD_BUFFERS_MAX := 2093
+export IDLE_GATED_MIN := 90
+
 # all checks that apply to what is built, then the count of items
 CHECK_TARGETS := xprop \
   $(if $(wildcard tb/tcr_latency_tb.sv),sim-latency) \
   $(if $(wildcard $(FLOW_DIR)/taps.odb),design-report) \
   $(if $(and $(LAYOUT_STAGE),$(wildcard $(SCAN_CHAIN_LIST))),scan-sim) \
-  $(if $(wildcard $(FLOW_DIR)/cts.odb),clock-report)
+  $(if $(wildcard $(FLOW_DIR)/cts.odb),clock-report) \
+  $(if $(wildcard $(FLOW_DIR)/final.odb),hold-report power-idle)
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -337,6 +343,7 @@ checks:
 hold-report: $(FLOW_DIR)/final.odb flow/hold_report.tcl
 	$(PNR) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_report.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/hold_report.log; exit 1; }
 	cat $(FLOW_DIR)/reports/hold_buffers.rpt
+	grep '^hold buffers: [PF]' $(FLOW_DIR)/logs/hold_report.log
 
 # power at TT on the busy or the idle workload
 # The activity comes from a gate-level run of the layout's netlist. The layout's files are

@@ -93,3 +93,5 @@ foreach key [lsort [dict keys $counts]] {
 puts $report [format "%-31s %7d" total $total]
 close $report
 puts "hold buffers: $total"
+puts [format "hold buffers: %s, %d, limit %d" [expr {$total <= $::env(HOLD_BUFFERS_MAX) ? "PASS" : "FAIL"}] \
+    $total $::env(HOLD_BUFFERS_MAX)]

@@ -462,6 +462,9 @@ if {$workload eq "idle"} {
     close $report
     puts [format "power idle: %d of %d register clock pins behind a gate that is off (%.1f%%), %d flops in %d groups toggle" \
         $behind_off_gate $all_pins [expr {100.0 * $behind_off_gate / $all_pins}] $toggling_flops [llength $rows]]
+    set share [expr {100.0 * $behind_off_gate / $all_pins}]
+    puts [format "power idle gated clock pins: %s, %.1f%%, limit %s%%" \
+        [expr {$share >= $::env(IDLE_GATED_MIN) ? "PASS" : "FAIL"}] $share $::env(IDLE_GATED_MIN)]
 }
 
 foreach group [concat $group_names macros] {

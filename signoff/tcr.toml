@@ -6,8 +6,9 @@ synth = "build/synth/tcr.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# release 1.2 is laid out anew from its RTL at the pins, pin order and outline of
-# release 1.0, which release 1.1 kept; that layout is rebuilt from its own commit
+# releases 1.2 and 1.3 are laid out anew from their RTL at the pins, pin order and
+# outline of release 1.0, which release 1.1 kept; that layout is rebuilt from its own
+# commit
 [frozen]
 start = "build/release-1.0/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -140,3 +141,13 @@ min = 0.005
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
+
+# release 1.3: power on the workload at TT at most release 1.2's 60.2 mW less a tenth of
+# its 29.2 mW of logic, and cell area no larger than release 1.2's
+[[goal]]
+figure = "power_mw"
+max = 57.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9469.2
