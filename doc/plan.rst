@@ -356,7 +356,15 @@ stage group and each register group that does not load at every edge, 70 gates i
 all. A gate opens for its group's load, and a stage group's gate only while the group
 holds a beat or one enters it, so every gate is off in idle (microarchitecture,
 section Clock gating). The bank stations' address gates open for the head request of
-their bank ahead of the issue decision, so they also open while that request waits. ``pclk`` has its own small tree near the APB registers.
+their bank ahead of the issue decision, so they also open while that request waits.
+``pclk`` has its own small tree near the APB registers.
+
+The SRAMs are clocked 40 ps ahead of the registers. Their inputs need 50 ps of hold at
+every corner, and the registers that drive them sit on other leaves, so a balanced
+tree left them short by up to 25 ps and release 1.2 had about 2,500 hold buffers in
+front of them. Clocked early, the SRAMs read 40 ps earlier too, which the read
+register has to spare, and their inputs need far fewer buffers. The skew over all
+``clk`` sinks then includes the 40 ps, within its 80 ps.
 
 ==============================================================  ===========  ===============
 Target                                                          Corner       Value
@@ -428,7 +436,14 @@ Scan
 Scan is full, with mux-D scan flops, in eight chains balanced within one flop of each
 other and shifted at 100 MHz. The chains are stitched by location after the first
 global placement, and their lengths come from that run. A chain that passes between
-the ``clk`` and ``pclk`` trees has a lockup latch at the crossing. The scan ports are
+the ``clk`` and ``pclk`` trees has a lockup latch at the crossing. Once the tree is
+built, each chain is put in order again within each clock domain, leaf net by leaf
+net, so that a shift passes from flop to flop on one leaf, where the skew between
+them is a few picoseconds. From leaf to leaf the chain goes to the nearest leaf whose
+clock is no later, and a lockup latch on the launching leaf takes every step to a leaf
+whose clock is not at least 20 ps earlier, since the skew between two branches and
+the derates on them would otherwise need hold buffers. No latch follows a
+synchronizer's first stage. The scan ports are
 in the RTL from the start, with ``scan_out`` tied low until stitching, to give the
 RTL and the layout the same ports.
 
@@ -479,6 +494,49 @@ the two is given anywhere the block can draw on. The block is therefore held to 
 whole 2%, measured from its M9 supply pins, and the chip grid's drop to those pins
 comes on top. The feed points are placed where the chip's M9 grid would meet the
 block, and the run records state them.
+
+Power
+-----
+
+Release 1.2 drew 29.1 mW of logic power on the sustained workload at TT and 16.9 mW
+with the ports idle (run power-1). Clock pins and the clock tree took 70% of the busy
+figure, because most registers were clocked whether or not they loaded. A flop draws
+about 1.1 uW at its clock pin alone. Release 1.3 aims at 10% less logic power on the
+workload, nine in ten register clock pins behind a gate that is off in idle, at most
+half of release 1.2's 4,187 hold buffers, and no more cell area. The causes, largest
+first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Cause (release 1.2, run power-1)
+     - Fix
+     - Expected saving
+   * - 4,136 enable registers on the free-running clock (operand buffer entries
+       1,732, bank write data 768, write path 535, crossbar 622, request port 237),
+       4.5 mW in idle and about 5.6 mW on the workload
+     - a clock gate per group or per entry whose enable is the load condition, which
+       also drops each flop's feedback multiplexer
+     - about 4 mW on the workload and 4.4 mW in idle, since most of these groups load
+       rarely; some cell area
+   * - 5,633 flops behind the seven datapath stage gates, which ``adv`` opens with or
+       without a beat in the stage, 6.3 mW in idle
+     - each stage group's gate opens only while a beat is in it or enters it
+     - 6 mW in idle. Little on the workload, which keeps the stages full
+   * - the clock tree below those registers, 6.05 mW busy and 5.87 mW idle
+     - follows from the two fixes above: the branches behind a closed gate stop
+     - 2 mW on the workload, most of the tree in idle
+   * - 4,187 hold buffers, 0.35 mW and their area, 44% of them on scan inputs and
+       2,500 in front of the SRAM inputs (run route-3)
+     - scan chains in order by clock leaf with lockup latches between leaves, SRAM
+       clocks ahead of the registers by 40 ps, and hold repaired to its margin on
+       the routed database alone (section Scan and section Clock tree)
+     - half the buffers, 0.2 mW and about 150 um2
+   * - leakage, 0.075 mW at TT (0.058 mW in SLVT cells)
+     - power recovery after the tree and on the routed database, to higher Vt where
+       slack allows
+     - none that counts at TT
 
 Threshold voltages
 ------------------
