@@ -16,7 +16,7 @@ module tcr_crossbar
 
   logic [FIELDS_W-1:0] issue_fields;
   logic [DELAY-1:0] stage_valid;
-  logic [FIELDS_W-1:0] stage_fields [DELAY];
+  logic [DELAY-1:0][FIELDS_W-1:0] stage_fields;
   logic [FIELDS_W-1:0] fields;
   logic [2:0] slot_s;
   logic [2:0] slot_t;

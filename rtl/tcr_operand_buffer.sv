@@ -16,7 +16,7 @@ module tcr_operand_buffer
   logic [2:0] count;
   logic [2:0] count_next;
   logic empty_q;
-  logic [OPERAND_W-1:0] entry_data [DEPTH];
+  logic [DEPTH-1:0][OPERAND_W-1:0] entry_data;
   logic [1:0] head_ptr;
   logic [1:0] tail_ptr;
   logic empty;

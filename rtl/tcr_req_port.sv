@@ -43,8 +43,8 @@ module tcr_req_port
   logic reg_valid_next;
 
   logic [1:0] queue_valid;
-  logic [ISSUE_W-1:0] queue_word [2];
-  logic [TICKET_W-1:0] queue_ticket [2];
+  logic [1:0][ISSUE_W-1:0] queue_word;
+  logic [1:0][TICKET_W-1:0] queue_ticket;
   logic head_ptr;
   logic tail_ptr;
   logic queue_full;

@@ -36,8 +36,8 @@ module tcr_write_path
   logic north_valid_next;
 
   logic [DEPTH-1:0] queue_valid;
-  logic [WRITE_W-1:0] queue_word [DEPTH];
-  logic [TICKET_W-1:0] queue_ticket [DEPTH];
+  logic [DEPTH-1:0][WRITE_W-1:0] queue_word;
+  logic [DEPTH-1:0][TICKET_W-1:0] queue_ticket;
   logic [1:0] head_ptr;
   logic [1:0] tail_ptr;
   logic queue_empty;
