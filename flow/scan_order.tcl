@@ -118,10 +118,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             lappend ordered $part
             continue
         }
-        # A chain must not end on a synchronizer's first stage, so the run's last flop
-        # stays last.
+        # A chain must not end on a synchronizer's first stage, nor may one drive the
+        # lockup latch after the run, so the run's last flop stays last unless it is a
+        # first stage, when the nearest flop that is not takes its place.
         set last [lindex $part end]
-        set part [lrange $part 0 end-1]
+        if {[string match *first_stage* [$last getName]]} {
+            set replacement ""
+            foreach inst [lrange $part 0 end-1] {
+                if {[string match *first_stage* [$inst getName]]} continue
+                set length [distance [$last getLocation] [$inst getLocation]]
+                if {$replacement eq "" || $length < [lindex $replacement 1]} {
+                    set replacement [list $inst $length]
+                }
+            }
+            if {$replacement eq ""} {
+                fail "chain $chain has a run of first stages alone"
+            }
+            set last [lindex $replacement 0]
+        }
+        set part [lsearch -all -inline -not -exact $part $last]
 
         # leaf groups with their flops' places and the leaf's arrival
         set groups {}
@@ -240,7 +255,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous $inst
     }
     if {[lindex $ordered end] ne [lindex $members end]} {
-        fail "chain $chain would end on another element"
+        fail "chain $chain would end on another element than its scan output's"
     }
     lset order $chain $ordered
 }
