@@ -352,9 +352,11 @@ commit 363f507, or at the commit that the row names.
      - The microarchitecture (section Clock gating) names the four gates. The plan
        (section East port) gives the budgets from ``req_valid`` (562 ps) and
        ``coef_valid`` (427 ps) to the gate, before its setup.
-     - synthesis report of the worst slacks into gate enables (``make synth``)
+     - synthesis report of the worst slacks into gate enables (``make synth``), and
+       sign-off's timing of the layout, whose gating checks time every gate enable
      - worst synthesized slack into a gate enable +190.3 ps
-       (``u_bank[6].u_address_gate``)
+       (``u_bank[6].u_address_gate``); every setup and gating check met at SS after
+       extraction, worst setup +35.1 ps (run release-1.3)
    * - G3
      - low
      - The microarchitecture said that gates of registers without a reset have no

@@ -18,8 +18,72 @@ power and IR drop are taken from sign-off's own reports of that run. Timing is a
 sign-off's extraction of the routed database. The few figures that sign-off does not
 report, such as the arrival at the SRAM clock pins, were measured on the same database
 with the same extraction and constraints. Coordinates are in um from the lower-left
-corner of the die. Sections Release 1.2 and Release 1.1 give what those releases
-change, with the figures of their own release runs.
+corner of the die. Sections Release 1.3, Release 1.2 and Release 1.1 give what those
+releases change, with the figures of their own release runs.
+
+Release 1.3
+-----------
+
+Release 1.3 (commit d47e555, run release-1.3) is a new layout of the block from its
+RTL, at the outline, pins and pin order of releases 1.0 to 1.2, with clock gating that
+cuts its power. For the chip:
+
+- Function, pins, pin order, outline and the abstract LEF are unchanged: the committed
+  LEF and pin order rebuild equal, and sign-off's frozen check held ports, pins, pin
+  order and outline to the rebuilt release 1.0 layout. Results, latency in clocks (20,
+  22 for a quad that spans faces), throughput and every register read are those of
+  release 1.2.
+- Power at TT (run release-1.3, sign-off's power check and ``make power-report`` and
+  ``make power-idle``):
+
+  .. list-table:: Power of one block and of the GPU's 32 at TT
+     :header-rows: 1
+
+     * - Workload
+       - Logic, one block
+       - Block with the macros, one block
+       - 32 blocks
+     * - sustained workload (release 1.2)
+       - 29.2 mW
+       - 60.2 mW
+       - 1,925 mW
+     * - sustained workload
+       - 18.5 mW
+       - 49.5 mW
+       - 1,583 mW
+     * - idle (release 1.2)
+       - 16.9 mW
+       - 19.0 mW
+       - 608 mW
+     * - idle
+       - 1.2 mW
+       - 3.3 mW
+       - 104 mW
+
+  The block figure on the workload is sign-off's: the logic, the 11.0 mW that the
+  SRAMs' typical-only views state and the specification's assumption of 20 mW for the
+  macros at full rate. In idle no macro is accessed, so the assumption does not apply
+  and the figure is the logic and the 2.1 mW of leakage in the SRAM views. Idle means
+  both clocks running, both resets done and no transfer on any port; 98.2% of the
+  register clock pins then sit behind a clock gate that is off. The SRAM figures are
+  estimates.
+- Liberty models: the SS model's margins against the port budgets are, inputs and then
+  outputs, west +79.8 and +177.1 ps (release 1.2: +82.2 and +258.2), north +141.8 and
+  +174.0 ps (+79.8 and +170.5), east +110.8 and +221.7 ps (+201.2 and +206.3), scan
+  ports on ``clk`` +270.2 and +249.4 ps (+271.3 and +232.6), and APB +4,039.1 and
+  +4,504.9 ps (+4,289.0 and +4,348.4). The mean insertion delay in the models' headers
+  is 256.2 ps for ``clk`` at SS (234.4) and 154.0 ps at FF (143.6).
+- Timing, clock arrival and IR drop (run release-1.3): setup +35.1 ps at SS and hold
+  +6.4 ps at FF in ``func``, hold +7.3 ps at FF in ``shift``; ``clk`` insertion 248.8
+  to 297.8 ps at SS, with the SRAMs clocked 40 ps ahead of the registers by design, so
+  that the skew over all sinks is 49.0 ps; the port registers within 13.9 ps of the
+  mean arrival at SS and 13.5 ps at FF; 0.91% of static drop (6.37 mV).
+- Scan: the same eight chains and ports, in an order set after the clock tree, with
+  lockup latches (DLLx1, named ``scan_lockup_*``) where a chain changes leaf of the
+  tree. A chain's length in flops is unchanged; the latches add no shift stage.
+- Spare cells as in release 1.2, about 1% of the logic cells that global placement
+  leaves: 42 clusters of the same twelve cells (504 cells for 49,745 logic cells),
+  listed with their places by ``reports/spares.rpt`` of the layout build.
 
 Release 1.2
 -----------

@@ -3,7 +3,7 @@ Run records
 
 Each row is a run that decided something. `freeze <freeze.rst>`_ records the RTL freeze and its outline.
 Releases are named by their commits: tags do not travel with clones of this repository.
-Release 1.0 is commit 6fe75b7, release 1.1 commit 4c2ce36 and release 1.2 commit b4efc52. Timing is at the slow corner with 5%
+Release 1.0 is commit 6fe75b7, release 1.1 commit 4c2ce36, release 1.2 commit b4efc52 and release 1.3 commit d47e555. Timing is at the slow corner with 5%
 derates and the uncertainty; before the clock tree the clocks are ideal.
 
 .. list-table::
@@ -207,3 +207,21 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - n/a
      - n/a
      - 9,469
+   * - `hold-1 <hold-1.rst>`_
+     - 2052e47 to faa3b7b
+     - GDS in thirteen trials of the scan order, the SRAMs' clock and the hold margin; sign-off checks on two
+     - +28.2 (routed, SS, T13)
+     - 0
+     - +5.5 (routed, FF, T13)
+     - 0
+     - 0 (router)
+     - 8,918 (T13)
+   * - `release-1.3 <release-1.3.rst>`_
+     - d47e555
+     - SIGNOFF PASS with --release on a clean rebuild; 2,023 hold buffers, 18.5 mW of logic on the workload, 1.2 mW in idle
+     - +35.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 judged markers
+     - 8,887

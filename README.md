@@ -10,77 +10,103 @@ so one quad leaves every two clocks.
 
 ![Routed layout](doc/images/tcr_routed.png)
 
-The picture shows the routed and filled layout of release 1.2 (run route-3, which the
-release run rebuilt equal): the two macro rows against the north and south edges with
-their pin channels, the logic in the central channel and the east region, the signal
-wires on M2 to M7 and the fill cells.
+The picture shows the routed and filled layout of release 1.3 (run release-1.3): the
+two macro rows against the north and south edges with their pin channels, the logic in
+the central channel and the east region, the signal wires on M2 to M7 and the fill
+cells.
 
 ## Status
 
-Release 1.2 is commit b4efc52. A clean rebuild of it by
+Release 1.3 is commit d47e555. A clean rebuild of it by
 `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** in both modes at SS, TT
-and FF, with the frozen check judged against the rebuilt release 1.0 layout, the
-committed views rebuilt equal and all project checks passed (run release-1.2,
-runs/release-1.2.rst). The record (runs/signoff.csv) was written from the same layout
-beforehand by `--only ... --record` runs, because sign-off refuses `--record` in a
-release run.
+and FF, with the testbench held by the lock, the frozen check judged against the
+rebuilt release 1.0 layout, the committed views rebuilt equal and all project checks
+passed (run release-1.3, runs/release-1.3.rst). The record (runs/signoff.csv) was
+written from the same layout beforehand by a whole run with `--record`, because
+sign-off refuses `--record` in a release run.
 
-What 1.2 changes:
+Release 1.3 cuts the block's power with function, pins, pin order, outline and
+abstract unchanged:
 
-- The reciprocal is within one unit in the last place: every result is one of the two
-  FP32 values nearest 1/x, and a power of two gives its reciprocal exactly, so
-  `rcp(1.0)` = 1.0 and a projective quad with q = 1 returns s and t unchanged. A
-  second Newton-Raphson step from the residual and a rounding add follow the 1.1
-  estimate, in a fifth stage of the array (interface specification, section
-  Reciprocal; microarchitecture, section Reciprocal array). Results of projective and
-  cube quads change, and a quad's result leaves one clock later (20 clocks from the
-  iterator operand register to `res_valid`, 22 for a quad that spans faces).
-- A write to `ERR` or `CTRL` over a core reset has two outcomes, as a snapshot read
-  has (design review, row F2); the RTL of this part is that of 1.1.
-- The block was laid out anew at the pins, pin order and outline of releases 1.0 and
-  1.1, which sign-off's frozen check holds, with the coefficient pins' buffers placed
-  under the pins and 46 clusters of spare cells for a metal-only fix (run route-3).
-  The abstract LEF and the pin order are unchanged; the Liberty models change.
+- Register groups that do not load at every edge, and the datapath's stage groups,
+  sit behind clock gates that open only for a load or while a beat is in the group:
+  70 gates, every one off in idle (microarchitecture, section Clock gating; plan,
+  section Power). Results, latency in clocks, throughput and every register read are
+  those of release 1.2, which a comparison of the two RTLs over 7.06 million clocks of
+  random traffic and resets confirmed (design review, G1 to G3).
+- The logic draws 18.5 mW on the sustained workload at TT, against 29.2 mW, and
+  1.2 mW in idle, against 16.9 mW. The layout carries 2,023 hold buffers, against
+  4,187: scan chains are put in order by clock leaf after the tree, with lockup
+  latches between leaves, the SRAMs are clocked 40 ps ahead of the registers, and
+  hold is repaired on the extracted routed database alone (run hold-1).
+- Spare cells for a metal-only fix as in release 1.2: 42 clusters of twelve cells
+  (504, 1.01% of the logic cells), each listed with its place in
+  `reports/spares.rpt` of the layout build (integration notes, section Release 1.3).
+- The testbench (`tb/`) is held fixed from release 1.2 on: sign-off's lock check
+  compares it with a locked copy. New checks stand under `tests/`: the idle testbench
+  (`make sim-idle`), the status run (`make sim-status`), the test-mode gate run
+  (`make sim-test-gates`), the reset of a full datapath (`make sim-reset-full`) and
+  the gating mutants (`make sim-gating-mutants`), all in `make test`.
 
-Releases 1.1 (commit 4c2ce36, run release-1.1) and 1.0 (commit 6fe75b7, run
-release-1.0) are rebuilt from their own commits: a clean checkout of either and
-`make signoff SIGNOFF_FLAGS=--release` rebuilds and signs it off as recorded. This
-tree rebuilds release 1.0's layout (`make release-1.0`) only as the start of the frozen
-check. Tags do not travel with this repository, so releases are named by commits.
+### Releases
 
-| Target (specification) | Bound | Measured | Run |
+Tags do not travel with this repository, so releases are named by commits. Each is
+rebuilt from a clean checkout of its own commit by `make signoff SIGNOFF_FLAGS=--release`.
+A sign-off of a commit older than 1.2 now fails the lock item against today's locked
+testbench, while its own record and release run stand. This tree rebuilds release
+1.0's layout (`make release-1.0`) only as the start of the frozen check.
+
+| Release | Commit | Run | What it changed |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +33.7 ps (func, SS) | release-1.2 |
-| Hold, both modes, SS/TT/FF | slack ≥ 0 | +5.6 ps (func, FF), +6.7 ps (shift, FF) | release-1.2 |
-| Setup margin kept (plan) | ≥ 20 ps at SS | +33.7 ps | release-1.2 |
-| Hold margin kept (plan) | ≥ 5 ps at FF | +5.6 ps | release-1.2 |
-| Clock insertion delay, clk, SS | ≤ 350 ps | 253.0 to 273.5 ps | release-1.2, clock report |
-| Clock skew, clk, SS | ≤ 80 ps | 20.4 ps | release-1.2, clock report |
-| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.0 ps at SS, 12.4 ps at FF | release-1.2, clock report |
-| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | release-1.2, latency test |
-| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | release-1.2, bench workload |
-| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | release-1.2, bench workload |
-| SLVT share of cells | ≤ 32% | 9.96% of the routed layout's 60,487 logic cells | release-1.2, design report |
-| Utilization at RTL freeze, 1.6:1 | 52% | 52.02%, aspect 1.600 | place-1 |
-| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | release-1.2 |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | release-1.2 |
-| Static IR drop per rail | ≤ 2% | 1.26% (8.79 mV) | release-1.2 |
-| Cells | about 50,000 (ceiling 100,000) | 51,195 synthesized, 60,487 in the layout | release-1.2 |
-| Reciprocal (interface specification) | one of the two nearest values | 85,596,179 of 85,596,179 normal results within one unit in the last place; 152,831,264 results equal to the model | reciprocal unit run of CI on b4efc52 (runs/release-1.2.rst) |
+| 1.0 | 6fe75b7 | release-1.0 | first release |
+| 1.1 | 4c2ce36 | release-1.1 | functional ECO of the snapshot crossing on the 1.0 layout |
+| 1.2 | b4efc52 | release-1.2 | reciprocal within one unit in the last place; new layout at the 1.0 pins and outline |
+| 1.3 | d47e555 | release-1.3 | clock gating and hold buffers at their causes; new layout at the same pins and outline |
+
+| Target | Bound | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|---|
+| Setup, both modes, SS/TT/FF | slack ≥ 0 at 909 ps | +33.7 ps (func, SS) | +35.1 ps (func, SS) | release-1.3 |
+| Hold, both modes, SS/TT/FF | slack ≥ 0 | +5.6 ps (func, FF), +6.7 ps (shift, FF) | +6.4 ps (func, FF), +7.3 ps (shift, FF) | release-1.3 |
+| Setup margin kept (plan) | ≥ 20 ps at SS | +33.7 ps | +35.1 ps | release-1.3 |
+| Hold margin kept (plan) | ≥ 5 ps at FF | +5.6 ps | +6.4 ps | release-1.3 |
+| Clock insertion delay, clk, SS | ≤ 350 ps | 253.0 to 273.5 ps | 248.8 to 297.8 ps | release-1.3, clock report |
+| Clock skew, clk, SS | ≤ 80 ps | 20.4 ps | 49.0 ps, the SRAMs 40 ps early by design | release-1.3, clock report |
+| Port registers from the mean arrival | ≤ 30 ps (plan) | 7.0 ps at SS, 12.4 ps at FF | 13.9 ps at SS, 13.5 ps at FF | release-1.3, clock report |
+| Coefficient read latency, every bank | ≤ 6 cycles | 5 cycles | 5 cycles | release-1.3, latency test |
+| Throughput, clocks per quad × lanes | ≤ 4 | 2.000 × 2 = 4 | 2.000 × 2 = 4 | release-1.3, bench workload |
+| Spanning cube quad, clocks × lanes | ≤ 8 | 4.000 × 2 = 8 | 4.000 × 2 = 8 | release-1.3, bench workload |
+| SLVT share of cells | ≤ 32% | 9.96% of 60,487 | 11.17% of 54,412 | release-1.3, design report |
+| Utilization at RTL freeze, 1.6:1 | 52% | 52.02%, aspect 1.600 (place-1) | outline unchanged | place-1 |
+| Die area, fixed at RTL freeze | 32,578.0 to 32,579.5 um2 | 32,578.72 um2 | 32,578.72 um2 | release-1.3 |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | release-1.3 |
+| Static IR drop per rail | ≤ 2% | 1.26% (8.79 mV) | 0.91% (6.37 mV) | release-1.3 |
+| Cells | about 50,000 (ceiling 100,000) | 51,195 synthesized, 60,487 in the layout | 46,761 synthesized, 54,412 in the layout | release-1.3 |
+| Power on the workload at TT, `power_mw` (release 1.3) | ≤ 57.2 mW (logic at least 10% below 1.2's) | 60.2 mW (logic 29.2) | 49.5 mW (logic 18.5) | release-1.3 |
+| Register clock pins behind a gate that is off in idle (release 1.3) | ≥ 90% | 14.7% | 98.2% | release-1.3, `make power-idle` |
+| Hold buffers (release 1.3) | ≤ 2,093 | 4,187 | 2,023 | release-1.3, `make hold-report` |
+| Cell area (release 1.3) | ≤ 9,469.2 um2 | 9,469.2 um2 | 8,886.5 um2 | release-1.3 |
+| Reciprocal (interface specification) | one of the two nearest values | 85,596,179 of 85,596,179 normal results | unchanged, reciprocal unit run in `make test` | CI |
 
 The outline, frozen with the RTL: core 225.504 × 140.940 um, die 227.664 × 143.100 um.
-The 1.2 netlist fills it to 54.16% with taps (52% at RTL freeze); the design report
-now holds a netlist after the freeze to the frozen outline and gives its utilization
-as a figure. Power on the sustained workload is 60.2 mW at TT. Of it, 31.0 mW is
-counted to the macros: the 11.0 mW that their typical-only views state, and the
-specification's assumption of 20.0 mW at full rate, which sign-off adds on top. The
-logic draws 29.1 mW on the workload and 16.9 mW with the ports idle (run power-1,
-`make power-report` and `make power-idle`). Every path through a macro
-rests on the kit's typical-only SRAM view with a 10% derate, so those figures are
-estimates.
+Sign-off's power figure counts 31.0 mW to the macros: the 11.0 mW that their
+typical-only views state, and the specification's assumption of 20.0 mW at full rate,
+which sign-off adds on top. The logic figures leave both out. In idle the block draws
+3.3 mW at TT, 1.2 mW of it in the logic and 2.1 mW of leakage in the SRAM views (run
+release-1.3, `make power-idle`). Every path through a macro rests on the kit's
+typical-only SRAM view with a 10% derate, so those figures are estimates.
 
 ### Closed
 
+- Logic power on the workload at least 10% below release 1.2's: 18.5 mW against
+  29.2 mW at TT (sign-off's `power_mw` 49.5 mW against the goal of 57.2 mW), and
+  release 1.2's open item of 16.9 mW in idle, now 1.2 mW with 98.2% of the register
+  clock pins behind a gate that is off. The causes are in the plan (section Power),
+  the gates in the microarchitecture (section Clock gating), the figures in runs
+  power-1 (release 1.2) and release-1.3. The 141 mutants of the gating lines
+  (`tests/cases/gating_mutants.tsv`, `make sim-gating-mutants`, in `make test`) are
+  caught but for ten listed misses, below.
+- Hold buffers at most half of release 1.2's: 2,023 against 4,187, none on a scan
+  input between two flops (run hold-1, `make hold-report`).
 - The reciprocal of releases 1.0 and 1.1, whose relative error was below 2^-17 and
   which gave `rcp(1.0)` = 0x3F7FFFC0, so that a projective quad with q = 1 did not
   return s and t unchanged (up to 1/8 texel at 16,384 texels). The reciprocal unit run
@@ -141,13 +167,30 @@ estimates.
   `IDLE` against what the ports show. A copy of the datapath whose `busy` leaves out
   `recip_valid` fails its check `status_idle_in_array` (`make sim-status-mutants`),
   and one whose `IDLE` leaves out the East port fails `status_idle_inside`. Both
-  copies pass every testbench run. The RTL is unchanged.
+  copies pass every testbench run. The clock gating leaves `busy` as it was.
 
 ### Open
 
 Nothing stands in `signoff/pending`, since every sign-off check passes. These are known
 and not changed in this release:
 
+- DRC of the 1.3 layout over nine in ten windows: sign-off's DRC drawn with seeds in
+  order from 1 on the release layout (run drc-4) has not yet reached nine in ten of
+  the 345 windows; the figures stand in runs/drc-4.rst. No draw has found a judged
+  marker.
+- Ten of the 141 gating mutants are listed misses: each moves a gated register back
+  onto the free-running clock, which changes no result and no gate pulse, so no run
+  can catch it. Each such line also has a mutant that is caught.
+- Logic that only feeds clock gate enables cannot be observed by scan test, because a
+  gate's test enable is `test_mode`, which opens every gate. No requirement sets a
+  fault coverage figure.
+- With `test_mode` at 1 every gate is open, so a register whose load condition moved
+  into its gate loads at every edge. The core registers keep their load conditions
+  inside the gate for that reason; a queued write that waits across a test-mode window
+  could come out changed. The interface specification has `test_mode` at 0 in
+  functional use.
+- The status run and the idle, test gates and reset full runs are the project's own and
+  not part of sign-off's testbench, so sign-off's mutant check does not count them.
 - DRC of the 1.2 layout in the 30 windows that no draw of sign-off checked (listed
   under Closed, above): the platform's DRC deck has not been run on them, since
   sign-off's draws reach the windows under the macros seldom, and the project runs no
@@ -158,19 +201,15 @@ and not changed in this release:
   of them; runs/release-1.1.rst lists them.
 
 - The four lowest bits of `lod_bias` never change a result.
-- The logic draws 16.9 mW in idle, 58% of its power on the workload, because 10,009 of
-  the 11,730 register clock pins still toggle: 5,633 flops sit behind the seven
-  datapath stage gates, which `adv` enables whenever the east output register is free,
-  and 4,297 are enable registers on the free-running clock (run power-1). The idle
-  testbench lists the seven gates in `tests/cases/idle_gates.tsv`.
 - The global route over the north bank under the coefficient pins: the coefficient
   port nets no longer cross it (M6 use 70%, against 76% in releases 1.0 and 1.1, run
   route-3), but the banks' write data and address still fill single M6 gcells at the
   far ends of the macro rows, and the fullest tiles of the die lie over the pin edge
   of bank 2's 256x32 macro. Both routers end without a violation
   (doc/images/tcr_congestion.png).
-- Mutants 20 and 27 of the default draw survive sign-off's mutant check, and both are
-  proved to change no port: 27 unit by unit with the equivalence checker, 20 by a
+- Mutants 20 and 27 of the default draw survive sign-off's mutant check (numbered 19
+  and 27 in the draw of release 1.3, the same two lines), and both are proved to
+  change no port: 27 unit by unit with the equivalence checker, 20 by a
   model check of a miter of the datapath and its mutant (`make prove-mutant20`, in
   CI), where the equivalence checker gave no answer. Survivor 103 of the second draw,
   the snapshot take that ignores its acknowledge, passes the testbench but is caught
@@ -193,15 +232,15 @@ and not changed in this release:
 - The kit's own layout of DFFASRHQNx1, the flop of the two reset synchronizers, breaks
   LIG.SDT.S.8 and V1.S.4 of the platform's deck when checked alone. Sign-off counts both
   among the rules that stock blocks break and does not judge them (run drc-1).
-- 806 to 808 of the 35,342 compare points of sign-off's RTL-to-netlist check rest on
-  random simulation.
+- 868 of the 36,517 compare points of sign-off's RTL-to-netlist check rest on random
+  simulation (806 to 808 of 35,342 in releases 1.0 to 1.2).
 - Sign-off 1.6d refuses `--record` in a release run, so the release was run with
   `--release` alone after the record had been written from the same layout.
 
 Notes on the checks:
 
-- Sign-off's `clock_skew_ns` figure reads 143.3 ps because it spans the clk and pclk
-  trees; clk's own sinks spread 20.4 ps in the project's clock report.
+- Sign-off's clock skew figure spans the clk and pclk trees; clk's own sinks spread
+  49.0 ps at SS in the project's clock report, 40 ps of it the SRAMs' early clock.
 - The equivalence of the RTL with the routed netlist (`make equiv-final`) is proved
   from both resets in functional mode, with X values of the RTL taken as free
   choices, the two clocks' crossings and glitches unchecked and the macros compared
@@ -209,9 +248,9 @@ Notes on the checks:
 - Each bank's SRAM clock gate has its own branch of the tree, which shares only the
   upper levels with the bank's stations; a shared branch put the SRAMs 40 ps late and
   was reverted (run route-1).
-- Placement's repair leaves most cells RVT (69.8% of the routed layout), which the plan
-  allows for leakage. The layout holds 4,187 hold buffers, against 6,130 in release
-  1.1 (run route-3).
+- Placement's repair leaves most cells RVT (65.6% of the routed layout), which the plan
+  allows for leakage. Power recovery after the tree and on the routed database changed
+  no cell (run hold-1); at TT the cells' leakage is under 0.1 mW.
 
 Sign-off takes one list of open items, `signoff/pending`, so there is no `tb/pending`.
 Run records are in `runs/`.
