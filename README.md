@@ -189,6 +189,12 @@ and not changed in this release:
   inside the gate for that reason; a queued write that waits across a test-mode window
   could come out changed. The interface specification has `test_mode` at 0 in
   functional use.
+- The clock tree is built from BUFx4 to BUFx16f as in release 1.2. With BUFx4 and
+  BUFx8 alone it drew 0.9 mW less clock power on release 1.2's RTL, but on the gated
+  RTL, with the SRAMs' early clock, its insertion reached 354 ps at SS, over the 350 ps
+  cap, and a
+  tighter skew bound cost 1.6 mW for no fewer hold buffers (run hold-1, trials T4, T5
+  and T11). Power recovery after the tree and on the routed database changed no cell.
 - The status run and the idle, test gates and reset full runs are the project's own and
   not part of sign-off's testbench, so sign-off's mutant check does not count them.
 - DRC of the 1.2 layout in the 30 windows that no draw of sign-off checked (listed
