@@ -244,6 +244,31 @@ sim-gating-mutants:
 	python3 tests/crossings/run_mutants.py --table tests/cases/gating_mutants.tsv --rtl "$(RTL_FILES)" \
 	  --runs "$(GATING_MUTANT_RUNS)" --jobs $(SIM_THREADS) --out $(BUILD)/gating_mutants $(GATING_MUTANTS)
 
+# Registers on a free-running clock, from a synthesis of the RTL (SIM_RTL may name a
+# changed copy), against tests/cases/free_clock_registers.tsv. A register group moved
+# off its clock gate changes no result and no gate pulse, so no simulation sees it.
+FREE_CLOCKS_DIR = $(SIM_DIR)/free_clocks
+
+.PHONY: sim-free-clocks sim-free-clock-mutants
+sim-free-clocks: $(SIM_DIR)/free_clocks.log
+	tail -2 $<
+
+$(SIM_DIR)/free_clocks.log: $(SIM_RTL) $(SDC_FUNC) tests/gating/free_clocks.py tests/cases/free_clock_registers.tsv
+	mkdir -p $(FREE_CLOCKS_DIR)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(abspath $(FREE_CLOCKS_DIR)) RTL_FILES="$(SIM_RTL)" \
+	  STAMP_DIR=$(abspath $(FREE_CLOCKS_DIR))/stamps SYNTH_THREADS=2 > $(FREE_CLOCKS_DIR)/synth.out 2>&1 \
+	  || { tail -20 $(FREE_CLOCKS_DIR)/synth.out; exit 1; }
+	python3 tests/gating/free_clocks.py --netlist $(FREE_CLOCKS_DIR)/$(TOP).v \
+	  --table tests/cases/free_clock_registers.tsv > $@.run 2>&1 && mv $@.run $@ || { tail -20 $@.run; exit 1; }
+
+# the gating mutants that move a register group back onto the free-running clock,
+# each of which must fail the free clock check, two copies at a time
+FREE_CLOCK_MUTANTS ?=
+
+sim-free-clock-mutants:
+	python3 tests/crossings/run_mutants.py --table tests/cases/free_clock_mutants.tsv --rtl "$(RTL_FILES)" \
+	  --runs free-clocks --jobs 2 --out $(BUILD)/free_clock_mutants $(FREE_CLOCK_MUTANTS)
+
 # project checks
 # Each check judges what is built and never rebuilds the layout. Every item prints one
 # line with PASS or FAIL and its figure.

@@ -60,6 +60,8 @@ run status_mutants make sim-status-mutants
 run test_gates make sim-test-gates
 run reset_full make sim-reset-full
 run gating_mutants make sim-gating-mutants
+run free_clocks make sim-free-clocks
+run free_clock_mutants make sim-free-clock-mutants
 run signoff_function signoff_function
 run mutant20_proof make prove-mutant20
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def

@@ -18,6 +18,7 @@ OWN_RUNS = {
     "idle": ("idle.log", "IDLE FAIL"),
     "test-gates": ("test_gates.log", "TEST GATES FAIL"),
     "reset-full": ("reset_full.log", "RESET FULL FAIL"),
+    "free-clocks": ("free_clocks.log", "FREE CLOCKS FAIL"),
 }
 
 

@@ -102,9 +102,14 @@ typical-only SRAM view with a 10% derate, so those figures are estimates.
   release 1.2's open item of 16.9 mW in idle, now 1.2 mW with 98.2% of the register
   clock pins behind a gate that is off. The causes are in the plan (section Power),
   the gates in the microarchitecture (section Clock gating), the figures in runs
-  power-1 (release 1.2) and release-1.3. The 141 mutants of the gating lines
-  (`tests/cases/gating_mutants.tsv`, `make sim-gating-mutants`, in `make test`) are
-  caught but for ten listed misses, below.
+  power-1 (release 1.2) and release-1.3. Every one of the 141 mutants of the gating
+  lines is caught: 131 by the simulations (`tests/cases/gating_mutants.tsv`,
+  `make sim-gating-mutants`), and the ten that move a register group back onto the
+  free-running clock, which changes no result and no gate pulse, by the check of the
+  synthesized netlist's free-running registers against
+  `tests/cases/free_clock_registers.tsv` (`make sim-free-clocks`, with the mutants in
+  `tests/cases/free_clock_mutants.tsv` and `make sim-free-clock-mutants`). All run in
+  `make test`.
 - Hold buffers at most half of release 1.2's: 2,023 against 4,187, none on a scan
   input between two flops (run hold-1, `make hold-report`).
 - The reciprocal of releases 1.0 and 1.1, whose relative error was below 2^-17 and
@@ -178,9 +183,6 @@ and not changed in this release:
   order from 1 on the release layout (run drc-4) has not yet reached nine in ten of
   the 345 windows; the figures stand in runs/drc-4.rst. No draw has found a judged
   marker.
-- Ten of the 141 gating mutants are listed misses: each moves a gated register back
-  onto the free-running clock, which changes no result and no gate pulse, so no run
-  can catch it. Each such line also has a mutant that is caught.
 - Logic that only feeds clock gate enables cannot be observed by scan test, because a
   gate's test enable is `test_mode`, which opens every gate. No requirement sets a
   fault coverage figure.
@@ -313,6 +315,7 @@ these need and calls it.
 | `make power-report`, `make power-idle` | power at TT by group, unit and register from a gate-level run of the layout's netlist on the workload or in idle; `POWER_LAYOUT` names a folder with another layout's `final.odb`, `final.v` and `final.spef` |
 | `make sim-recip-mutants` | the testbench and the reciprocal unit run on changed copies of the RTL (`tests/cases/recip_mutants.tsv`), each of which must fail the runs named for it |
 | `make sim-status` | `STATUS` read against one quad at a time, the core's snapshot swept over the quad's path; `make sim-status-verilator` runs it in Verilator |
+| `make sim-free-clocks` | the registers that a synthesis of the RTL leaves on a free-running clock, against `tests/cases/free_clock_registers.tsv`; `make sim-free-clock-mutants` runs it on the changed copies of `tests/cases/free_clock_mutants.tsv` |
 | `make sim-status-mutants` | the status run on changed copies of the RTL (`tests/cases/status_mutants.tsv`), each of which must fail the checks named for it |
 | `make sim-crossing-mutants` | the crossing checker and the testbench on changed copies of the RTL (`tests/cases/crossing_mutants.tsv`), each of which must fail the assertions or testbench checks named for it |
 | `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks`; `SIGNOFF_FLAGS=--release` for a release |
