@@ -290,7 +290,9 @@ command is
 
 which runs the model self-check, the latency test, the reciprocal unit run and its
 mutants, the status run in four states and in Verilator and its mutants, the idle
-testbench with every clock gate watched, every testbench run again with a
+testbench with every clock gate watched, the test-mode gate run, the reset of a full
+datapath, the gating mutants, the free clock check and its mutants, every testbench
+run again with a
 random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3) and without
 it (`make sim`), both with the crossing checker of `tests/crossings` bound, mutant 103
 against that checker, the proof of mutant 20 (`make prove-mutant20`), the
