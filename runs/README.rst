@@ -225,3 +225,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 0
      - 0 judged markers
      - 8,887
+   * - `drc-4 <drc-4.rst>`_
+     - d47e555
+     - sign-off DRC, seeds 1 to 55 in order and the release run's draw (282 of 345 windows, 81.7%; nine in ten not yet reached; no judged marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a

@@ -179,10 +179,12 @@ typical-only SRAM view with a 10% derate, so those figures are estimates.
 Nothing stands in `signoff/pending`, since every sign-off check passes. These are known
 and not changed in this release:
 
-- DRC of the 1.3 layout over nine in ten windows: sign-off's DRC drawn with seeds in
-  order from 1 on the release layout (run drc-4) has not yet reached nine in ten of
-  the 345 windows; the figures stand in runs/drc-4.rst. No draw has found a judged
-  marker.
+- DRC of the 1.3 layout over nine in ten windows: sign-off's DRC drawn with seeds 1 to
+  55 in order on the release layout and the release run's own draw (run drc-4,
+  `runs/drc_draws_1.3.txt`) checked 282 of the 345 windows (81.7%), short of the 311
+  that nine in ten needs. No draw found a judged marker. The draws go on from seed 56
+  on the same layout; runs/drc-4.rst lists the 63 windows not yet checked, most of
+  them under or beside the macros.
 - Logic that only feeds clock gate enables cannot be observed by scan test, because a
   gate's test enable is `test_mode`, which opens every gate. No requirement sets a
   fault coverage figure.
