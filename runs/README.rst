@@ -227,7 +227,7 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - 8,887
    * - `drc-4 <drc-4.rst>`_
      - d47e555
-     - sign-off DRC, seeds 1 to 55 in order and the release run's draw (282 of 345 windows, 81.7%; nine in ten not yet reached; no judged marker)
+     - sign-off DRC, seeds 1 to 111 in order and the release run's draw (316 of 345 windows, 91.6%; nine in ten reached at seed 98; no judged marker)
      - n/a
      - n/a
      - n/a

@@ -16,13 +16,17 @@ in ``runs/drc_draws_1.3.txt``, the seeds in order and the release run's draw las
 and lists the windows never checked. The bulk of each draw's folder was then deleted
 for space.
 
-Seeds 1 to 55 ran from 01:31 to 05:10 on 23 December. Every one passed with no judged
-marker. Together with the release run's own draw, which added 1, they checked 282
-of the 345 windows (81.7%), short of the 311 that nine in ten needs. The
-run goes on from seed 56 on the same layout. The gain falls as the draws go on,
-because sign-off draws the windows mostly under the macros seldom. A draw took
-18.6 to 35.2 minutes with two jobs, the longer ones while up to 13 ran side by
-side on 15 cores.
+Seeds 1 to 55 ran from 01:31 to 05:10 on 23 December, and seeds 56 to 111 from 05:26
+to 08:05 the same day, eight side by side, on the same copy of the layout (its SHA-256
+checked again before seed 56). Every draw passed with no judged marker. Together with
+the release run's own draw, which added 1 window, they checked 316 of the 345 windows
+(91.6%), more than the 311 that nine in ten needs. With the release run's window, the
+count reached 311 at seed 98 (310 by the seeds alone, as the table below counts them);
+seeds 99 to 111 were already running then and are recorded too. The gain fell as the
+draws went on, because sign-off draws the windows mostly under the macros seldom: 11 of
+the 42 windows that are 90% or more under macros were never drawn. A draw took 18.6 to
+35.2 minutes with two jobs, the longer ones while up to 13 ran side by side on 15
+cores.
 
 Draws
 -----
@@ -366,6 +370,342 @@ Draws
      - 0
      - 42,254 in 15 rules
      - 1,276 s
+   * - 56
+     - 0
+     - 281
+     - 0
+     - 44,509 in 14 rules
+     - 1,398 s
+   * - 57
+     - 3
+     - 284
+     - 0
+     - 41,361 in 15 rules
+     - 1,298 s
+   * - 58
+     - 0
+     - 284
+     - 0
+     - 44,888 in 14 rules
+     - 1,384 s
+   * - 59
+     - 0
+     - 284
+     - 0
+     - 43,204 in 14 rules
+     - 1,312 s
+   * - 60
+     - 1
+     - 285
+     - 0
+     - 43,788 in 14 rules
+     - 1,359 s
+   * - 61
+     - 3
+     - 288
+     - 0
+     - 41,989 in 14 rules
+     - 1,370 s
+   * - 62
+     - 0
+     - 288
+     - 0
+     - 41,894 in 14 rules
+     - 1,318 s
+   * - 63
+     - 2
+     - 290
+     - 0
+     - 41,805 in 15 rules
+     - 1,341 s
+   * - 64
+     - 1
+     - 291
+     - 0
+     - 42,581 in 14 rules
+     - 1,375 s
+   * - 65
+     - 0
+     - 291
+     - 0
+     - 43,467 in 14 rules
+     - 1,443 s
+   * - 66
+     - 1
+     - 292
+     - 0
+     - 41,905 in 15 rules
+     - 1,409 s
+   * - 67
+     - 0
+     - 292
+     - 0
+     - 41,299 in 14 rules
+     - 1,415 s
+   * - 68
+     - 1
+     - 293
+     - 0
+     - 43,283 in 15 rules
+     - 1,402 s
+   * - 69
+     - 0
+     - 293
+     - 0
+     - 42,787 in 14 rules
+     - 1,429 s
+   * - 70
+     - 1
+     - 294
+     - 0
+     - 42,939 in 14 rules
+     - 1,411 s
+   * - 71
+     - 0
+     - 294
+     - 0
+     - 43,363 in 14 rules
+     - 1,458 s
+   * - 72
+     - 1
+     - 295
+     - 0
+     - 43,362 in 15 rules
+     - 1,320 s
+   * - 73
+     - 1
+     - 296
+     - 0
+     - 43,687 in 14 rules
+     - 1,319 s
+   * - 74
+     - 1
+     - 297
+     - 0
+     - 42,454 in 14 rules
+     - 1,310 s
+   * - 75
+     - 0
+     - 297
+     - 0
+     - 42,019 in 14 rules
+     - 1,315 s
+   * - 76
+     - 1
+     - 298
+     - 0
+     - 43,711 in 14 rules
+     - 1,288 s
+   * - 77
+     - 0
+     - 298
+     - 0
+     - 41,964 in 16 rules
+     - 1,267 s
+   * - 78
+     - 1
+     - 299
+     - 0
+     - 41,243 in 14 rules
+     - 1,279 s
+   * - 79
+     - 1
+     - 300
+     - 0
+     - 41,166 in 15 rules
+     - 1,267 s
+   * - 80
+     - 0
+     - 300
+     - 0
+     - 43,306 in 15 rules
+     - 1,330 s
+   * - 81
+     - 2
+     - 302
+     - 0
+     - 42,861 in 14 rules
+     - 1,348 s
+   * - 82
+     - 0
+     - 302
+     - 0
+     - 44,006 in 15 rules
+     - 1,342 s
+   * - 83
+     - 1
+     - 303
+     - 0
+     - 42,367 in 14 rules
+     - 1,316 s
+   * - 84
+     - 2
+     - 305
+     - 0
+     - 41,516 in 14 rules
+     - 1,301 s
+   * - 85
+     - 0
+     - 305
+     - 0
+     - 43,187 in 15 rules
+     - 1,340 s
+   * - 86
+     - 0
+     - 305
+     - 0
+     - 42,648 in 15 rules
+     - 1,359 s
+   * - 87
+     - 0
+     - 305
+     - 0
+     - 44,307 in 14 rules
+     - 1,353 s
+   * - 88
+     - 0
+     - 305
+     - 0
+     - 42,255 in 14 rules
+     - 1,300 s
+   * - 89
+     - 1
+     - 306
+     - 0
+     - 44,048 in 15 rules
+     - 1,342 s
+   * - 90
+     - 1
+     - 307
+     - 0
+     - 40,801 in 14 rules
+     - 1,287 s
+   * - 91
+     - 0
+     - 307
+     - 0
+     - 43,898 in 14 rules
+     - 1,283 s
+   * - 92
+     - 0
+     - 307
+     - 0
+     - 42,814 in 14 rules
+     - 1,288 s
+   * - 93
+     - 0
+     - 307
+     - 0
+     - 42,510 in 14 rules
+     - 1,312 s
+   * - 94
+     - 0
+     - 307
+     - 0
+     - 43,340 in 14 rules
+     - 1,353 s
+   * - 95
+     - 0
+     - 307
+     - 0
+     - 41,369 in 14 rules
+     - 1,292 s
+   * - 96
+     - 0
+     - 307
+     - 0
+     - 41,773 in 14 rules
+     - 1,222 s
+   * - 97
+     - 2
+     - 309
+     - 0
+     - 43,523 in 14 rules
+     - 1,212 s
+   * - 98
+     - 1
+     - 310
+     - 0
+     - 40,949 in 14 rules
+     - 1,223 s
+   * - 99
+     - 0
+     - 310
+     - 0
+     - 43,347 in 15 rules
+     - 1,239 s
+   * - 100
+     - 0
+     - 310
+     - 0
+     - 41,262 in 14 rules
+     - 1,213 s
+   * - 101
+     - 3
+     - 313
+     - 0
+     - 42,287 in 15 rules
+     - 1,211 s
+   * - 102
+     - 0
+     - 313
+     - 0
+     - 43,235 in 15 rules
+     - 1,184 s
+   * - 103
+     - 0
+     - 313
+     - 0
+     - 42,229 in 14 rules
+     - 1,191 s
+   * - 104
+     - 0
+     - 313
+     - 0
+     - 42,306 in 15 rules
+     - 1,186 s
+   * - 105
+     - 0
+     - 313
+     - 0
+     - 41,026 in 15 rules
+     - 1,125 s
+   * - 106
+     - 0
+     - 313
+     - 0
+     - 42,578 in 15 rules
+     - 1,152 s
+   * - 107
+     - 0
+     - 313
+     - 0
+     - 43,843 in 14 rules
+     - 1,178 s
+   * - 108
+     - 1
+     - 314
+     - 0
+     - 41,190 in 14 rules
+     - 1,157 s
+   * - 109
+     - 0
+     - 314
+     - 0
+     - 44,279 in 14 rules
+     - 1,223 s
+   * - 110
+     - 0
+     - 314
+     - 0
+     - 42,280 in 14 rules
+     - 1,182 s
+   * - 111
+     - 1
+     - 315
+     - 0
+     - 43,849 in 15 rules
+     - 1,200 s
 
 Every draw passed with no judged marker, so there was nothing to fix. The markers that
 each draw shows lie in the rules that stock blocks break and sign-off does not judge.
@@ -382,54 +722,54 @@ Coverage
      - Times drawn in all
    * - under 10% macro
      - 197
-     - 177
-     - 3,191
+     - 185
+     - 6,391
    * - 10% to 90% macro
      - 106
-     - 85
-     - 642
+     - 100
+     - 1,282
    * - 90% or more macro
      - 42
-     - 20
      - 31
+     - 55
    * - all
      - 345
-     - 282 (81.7%)
-     - 3,864
+     - 316 (91.6%)
+     - 7,728
 
 Map of the windows, north at the top (``S`` checked by a draw; never drawn: ``M`` 90%
 or more under macros, ``p`` 10% to 90%, ``o`` under 10%):
 
 .. code-block:: text
 
-   14 ppSSppSSSSSSpSSSpoSSoSo
-   13 SMpSSMSSSMSSMMSSpSSooSo
-   12 SMSSMMSSSSSSMSSSSSSSSSo
-   11 pMSpMSSSSMSoMMSSSSSSSSS
-   10 SSSSSSSSSSSSpSSSSSSSSSS
+   14 SSSSpSSSSSSSpSSSpoSSoSo
+   13 SMSSSSSSSSSSSMSSpSSoSSS
+   12 SMSSMMSSSSSSMSSSSSSSSSS
+   11 SSSSSSSSSSSSMSSSSSSSSSS
+   10 SSSSSSSSSSSSSSSSSSSSSSS
     9 oooSSSSSSSSSSSSSSSSSSSS
     8 SSSSSSSSSSSSSSSSSSSSSSS
-    7 SSSSSSSSSSSSSSSSSoSSSSS
-    6 ooSSSSSSSSSSSSSSSSSSSSS
-    5 oooSSSSSSSSSSSSSSSSSSSS
-    4 ppSSSSSSSSSSSSSSSSSSSSS
-    3 SMSSSSSSMSSSSMSSpSSSoSS
-    2 pMSSSSSSMSSSSSSSpSSSoSS
-    1 SSSSSMSSMSSSMSSSSSSSSSo
-    0 ppSSpSSSSSSSppSSSSSSSSS
+    7 SSSSSSSSSSSSSSSSSSSSSSS
+    6 SoSSSSSSSSSSSSSSSSSSSSS
+    5 ooSSSSSSSSSSSSSSSSSSSSS
+    4 SSSSSSSSSSSSSSSSSSSSSSS
+    3 SMSSSSSSSSSSSSSSSSSSoSS
+    2 SSSSSSSSSSSSSSSSpSSSoSS
+    1 SSSSSMSSMSSSMSSSSSSSSSS
+    0 pSSSSSSSSSSSSSSSSSSSSSS
 
 Windows that no draw checked
 ----------------------------
 
-.. list-table:: DRC windows of the 1.3 layout that no draw of sign-off has checked yet (column from the west, row from the south)
+.. list-table:: DRC windows of the 1.3 layout that no draw of sign-off checked (column from the west, row from the south)
    :header-rows: 1
    :widths: 25 75
 
    * - Share under macros
      - Windows
-   * - 90% or more (22)
-     - (5, 1), (8, 1), (12, 1), (1, 2), (8, 2), (1, 3), (8, 3), (13, 3), (1, 11), (4, 11), (9, 11), (12, 11), (13, 11), (1, 12), (4, 12), (5, 12), (12, 12), (1, 13), (5, 13), (9, 13), (12, 13), (13, 13)
-   * - 10% to 90% (21)
-     - (0, 0), (1, 0), (4, 0), (12, 0), (13, 0), (0, 2), (16, 2), (16, 3), (0, 4), (1, 4), (12, 10), (0, 11), (3, 11), (2, 13), (16, 13), (0, 14), (1, 14), (4, 14), (5, 14), (12, 14), (16, 14)
-   * - under 10% (20)
-     - (22, 1), (20, 2), (20, 3), (0, 5), (1, 5), (2, 5), (0, 6), (1, 6), (17, 7), (0, 9), (1, 9), (2, 9), (11, 11), (22, 12), (19, 13), (20, 13), (22, 13), (17, 14), (20, 14), (22, 14)
+   * - 90% or more (11)
+     - (5, 1), (8, 1), (12, 1), (1, 3), (12, 11), (1, 12), (4, 12), (5, 12), (12, 12), (1, 13), (13, 13)
+   * - 10% to 90% (6)
+     - (0, 0), (16, 2), (16, 13), (4, 14), (12, 14), (16, 14)
+   * - under 10% (12)
+     - (20, 2), (20, 3), (0, 5), (1, 5), (1, 6), (0, 9), (1, 9), (2, 9), (19, 13), (17, 14), (20, 14), (22, 14)

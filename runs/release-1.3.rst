@@ -315,7 +315,10 @@ area (9,469.2), 365,176 um of wire (395,955), 0.91% of static drop (1.26%). The 
 left no violation, and sign-off's DRC draw of this run found no judged marker in its
 69 windows.
 
-Not run here
-------------
+DRC over the die
+----------------
 
-Sign-off's DRC on nine in ten windows: run drc-4 draws it seed by seed on this layout.
+Sign-off's DRC over nine in ten windows is run drc-4, drawn on this layout: seeds 1 to
+111 in order and this run's own draw checked 316 of the 345 windows (91.6%), and no
+draw found a judged marker. The 29 windows that no draw checked, mostly under or
+beside the macros, are listed there.

@@ -97,6 +97,22 @@ typical-only SRAM view with a 10% derate, so those figures are estimates.
 
 ### Closed
 
+- DRC of the 1.3 layout over nine in ten windows. Sign-off's DRC drawn with seeds 1 to
+  111 in order on the release layout (run drc-4) and the release run's own draw
+  checked 316 of the 345 windows (91.6%, against the 311 that nine in ten needs), and
+  every draw passed with no judged marker, so there was nothing to fix. The count
+  reached 311 at seed 98; seeds 99 to 111 were already running and are recorded too.
+  `runs/drc_draws_1.3.txt` records the draws, and
+  `python3 flow/drc_drawn.py --draws runs/drc_draws_1.3.txt` lists the 29 windows that
+  no draw checked (column from the west, row from the south, 9.9 by 9.54 um each),
+  mostly under or beside the macros, which sign-off draws seldom:
+
+  | Share under macros | Windows |
+  |---|---|
+  | 90% or more (11) | (5, 1), (8, 1), (12, 1), (1, 3), (12, 11), (1, 12), (4, 12), (5, 12), (12, 12), (1, 13), (13, 13) |
+  | 10% to 90% (6) | (0, 0), (16, 2), (16, 13), (4, 14), (12, 14), (16, 14) |
+  | under 10% (12) | (20, 2), (20, 3), (0, 5), (1, 5), (1, 6), (0, 9), (1, 9), (2, 9), (19, 13), (17, 14), (20, 14), (22, 14) |
+
 - Logic power on the workload at least 10% below release 1.2's: 18.5 mW against
   29.2 mW at TT (sign-off's `power_mw` 49.5 mW against the goal of 57.2 mW), and
   release 1.2's open item of 16.9 mW in idle, now 1.2 mW with 98.2% of the register
@@ -179,12 +195,6 @@ typical-only SRAM view with a 10% derate, so those figures are estimates.
 Nothing stands in `signoff/pending`, since every sign-off check passes. These are known
 and not changed in this release:
 
-- DRC of the 1.3 layout over nine in ten windows: sign-off's DRC drawn with seeds 1 to
-  55 in order on the release layout and the release run's own draw (run drc-4,
-  `runs/drc_draws_1.3.txt`) checked 282 of the 345 windows (81.7%), short of the 311
-  that nine in ten needs. No draw found a judged marker. The draws go on from seed 56
-  on the same layout; runs/drc-4.rst lists the 63 windows not yet checked, most of
-  them under or beside the macros.
 - Logic that only feeds clock gate enables cannot be observed by scan test, because a
   gate's test enable is `test_mode`, which opens every gate. No requirement sets a
   fault coverage figure.
@@ -201,11 +211,11 @@ and not changed in this release:
   and T11). Power recovery after the tree and on the routed database changed no cell.
 - The status run and the idle, test gates and reset full runs are the project's own and
   not part of sign-off's testbench, so sign-off's mutant check does not count them.
-- DRC of the 1.2 layout in the 30 windows that no draw of sign-off checked (listed
-  under Closed, above): the platform's DRC deck has not been run on them, since
-  sign-off's draws reach the windows under the macros seldom, and the project runs no
-  DRC of its own. The router's own checks found no violation there or elsewhere (run
-  route-3).
+- DRC of the 1.3 layout in the 29 windows and of the 1.2 layout in the 30 windows that
+  no draw of sign-off checked (listed under Closed, above): the platform's DRC deck
+  has not been run on them, since sign-off's draws reach the windows under the macros
+  seldom, and the project runs no DRC of its own. The router's own checks found no
+  violation there or elsewhere (runs route-3 and release-1.3).
 - DRC of the 1.1 layout: 315 of its 345 windows were checked by sign-off's recorded
   draws (runs drc-1 and drc-2, `runs/drc_draws.txt`), and 30 were never checked by any
   of them; runs/release-1.1.rst lists them.
