@@ -134,6 +134,22 @@ $(SIM_DIR)/reset_full.log: $(SIM_RTL) $(RESET_FULL_FILES)
 	mkdir -p $(SIM_DIR)
 	$(call run_poppy,--top tcr_reset_full_tb $(SIM_RTL) $(RESET_FULL_FILES))
 	tail -2 $@
+
+# every clock gate against test_mode and scan_en at the top: open at every edge in shift,
+# following its own enable in capture and in functional use
+SCAN_GATES_FILES := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+  tb/tcr_model_pkg.sv tb/tcr_tb_pkg.sv tests/gating/tcr_scan_gates_pkg.sv tests/gating/tcr_scan_gate_check.sv \
+  tests/gating/tcr_scan_sram_check.sv tests/gating/tcr_scan_reset_check.sv tests/gating/tcr_scan_gates_tb.sv
+
+.PHONY: sim-scan-gates
+sim-scan-gates: $(SIM_DIR)/scan_gates.log
+
+$(SIM_DIR)/scan_gates.log: $(SIM_RTL) $(SCAN_GATES_FILES)
+	mkdir -p $(SIM_DIR)
+	$(call run_poppy,--top tcr_scan_gates_tb $(SIM_RTL) $(SCAN_GATES_FILES))
+	grep -q '^SCAN GATES PASS$$' $@ || { rm -f $@; echo "$@: no SCAN GATES PASS"; exit 1; }
+	grep -E '^(scan gates|SCAN GATES)' $@
+
 # activity for the power report from gate-level runs of the layout's netlist
 # The cells run without delays from power-up X, like the scan run. The file lists stand
 # with the power report in the Makefile.
