@@ -15,6 +15,7 @@ stamp = $(shell mkdir -p $(STAMP_DIR) && md5sum $(2) | md5sum | cut -d' ' -f1 > 
 include flow/platform.mk
 include flow/config.mk
 include tools/tools.mk
+include eco/eco.mk
 
 .PHONY: all
 all: place

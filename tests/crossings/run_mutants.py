@@ -19,6 +19,7 @@ OWN_RUNS = {
     "test-gates": ("test_gates.log", "TEST GATES FAIL"),
     "reset-full": ("reset_full.log", "RESET FULL FAIL"),
     "free-clocks": ("free_clocks.log", "FREE CLOCKS FAIL"),
+    "scan-gates": ("scan_gates.log", "SCAN GATES FAIL"),
 }
 
 
