@@ -16,6 +16,7 @@ include flow/platform.mk
 include flow/config.mk
 include tools/tools.mk
 include eco/eco.mk
+include eco/config.mk
 
 .PHONY: all
 all: place
@@ -94,6 +95,16 @@ $(FLOW_DIR)/reports/route_$(1)_$(2).timing: $(FLOW_DIR)/final.odb $(call stamp,r
 endef
 ROUTE_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/route_$(mode)_$(corner).timing))
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call route_timing_rule,$(mode),$(corner)))))
+
+# scan_en timed in the shift mode like the tester's other inputs, one corner a session;
+# the sign-off modes hold it constant
+.PHONY: scan-en-timing
+scan-en-timing: $(FLOW_DIR)/final.odb flow/scan_en_timing.tcl $(SDC_SHIFT)
+	@for corner in slow fast; do \
+	  CORNER=$$corner $(PNR) flow/scan_en_timing.tcl > $(FLOW_DIR)/logs/scan_en_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/scan_en_timing_$$corner.log; exit 1; }; \
+	  grep '^scan_en' $(FLOW_DIR)/logs/scan_en_timing_$$corner.log; \
+	done
 
 # constraint checks and placed timing, at the slow corner in both modes
 define timing_rule
@@ -178,6 +189,69 @@ $(START_RESULTS) &: $(START_COMMIT)
 	  $(MAKE) BUILD=$(abspath $(START_DIR)) THREADS=$(THREADS) final \
 	  > $(abspath $(START_DIR))/build.log 2>&1 || { tail -30 $(START_DIR)/build.log; exit 1; }
 	grep -h '^eco' $(START_DIR)/build.log | tail -3
+
+# release 1.4: the clock gates' test enables from scan_en, as a metal-only ECO on the
+# routed and filled release 1.3 database, which the rules above rebuild from rtl/. The
+# patched RTL is built by eco/eco.mk. Fill, extraction, GDS, views and checks of the ECO
+# follow in a folder of their own, by the rules above with FLOW_DIR set to it.
+ECO_DIR := $(BUILD)/eco
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) CHECKS_DIR=$(ECO_DIR)/checks \
+  POWER_DIR=$(ECO_DIR)/power -o $(ECO_FLOW)/fill.odb
+
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW)))
+
+.PHONY: eco-layout eco-gds eco-route-timing eco-views eco-views-commit eco-checks
+
+$(ECO_FLOW)/fill.odb: $(FLOW_DIR)/final.odb $(call stamp,eco_scan_enable,eco/scan_enable.tcl eco/config.mk $(FLOW_SETTINGS))
+	mkdir -p $(ECO_FLOW)/logs
+	RESULTS=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/final.odb $(PNR) eco/scan_enable.tcl > $(ECO_FLOW)/logs/scan_enable.log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/logs/scan_enable.log; exit 1; }
+	grep -h '^scan_enable' $(ECO_FLOW)/logs/scan_enable.log
+
+$(ECO_FLOW)/fill.odb: private THREADS = 8
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef &: $(ECO_FLOW)/fill.odb \
+  $(call stamp,eco_final,flow/final.tcl $(FLOW_SETTINGS))
+	RESULTS=$(ECO_FLOW) $(PNR) flow/final.tcl > $(ECO_FLOW)/logs/final.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/final.log; exit 1; }
+
+# the pins, chains, taps and clock tree of the start, which the ECO keeps
+ECO_KEPT := pin_order.txt scan_chains.txt taps.odb cts.odb
+
+$(addprefix $(ECO_FLOW)/,$(ECO_KEPT)): $(ECO_FLOW)/%: $(FLOW_DIR)/%
+	mkdir -p $(@D) && cp $< $@
+
+eco-layout: $(ECO_FLOW)/final.odb $(addprefix $(ECO_FLOW)/,$(ECO_KEPT))
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/merge_gds.py
+	$(ECO_MAKE) $@
+
+eco-gds: eco-layout
+	$(ECO_MAKE) gds
+
+eco-route-timing: eco-layout
+	$(ECO_MAKE) route-timing scan-en-timing
+
+eco-views: eco-layout $(ECO_FLOW)/final.gds
+	$(ECO_MAKE) views
+
+# the abstract and pin order stay release 1.3's in views/, and the ECO's timing views and
+# constraints go to views/1.4
+ECO_VIEWS_COMMITTED := $(addprefix $(TOP),_ss.lib _ff.lib _func.sdc _shift.sdc)
+
+eco-views-commit: eco-views
+	mkdir -p views/1.4
+	cp $(addprefix $(ECO_VIEWS)/,$(ECO_VIEWS_COMMITTED)) views/1.4/
+	git status --short views
+
+# the project checks on the ECO's layout and the patched RTL, with the hold buffers of
+# release 1.3, since the ECO adds no cell
+eco-checks: eco-layout $(ECO_RTL)
+	$(ECO_MAKE) checks LAYOUT_STAGE=final SCAN_NETLIST=$(ECO_FLOW)/final.v HOLD_BUFFERS_MAX=2023 \
+	  XPROP_RTL="$(ECO_RTL)" SIM_RTL="$(ECO_RTL)" SIM_DIR=$(ECO_DIR)/sim
+
+endif
 
 CHECK_DEF ?= $(FLOW_DIR)/detail_place.def
 
@@ -500,7 +574,8 @@ SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_INPUTS = $(shell python3 -c 'import sys, tomllib; \
   print(" ".join(path for name in sys.argv[1:] for path in tomllib.load(open(name, "rb")).get("files", {}).values()))' \
   $(SIGNOFF_CONFIGS))
-SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(START_DIR) $(VIEWS_DIR) $(SIM_DIR) $(CHECKS_DIR) $(STAMP_DIR) $(SIGNOFF_LOGS)
+SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(START_DIR) $(VIEWS_DIR) $(SIM_DIR) $(CHECKS_DIR) $(STAMP_DIR) $(SIGNOFF_LOGS) \
+  $(ECO_DIR)
 
 # four jobs keep a whole run within the machine's memory
 SIGNOFF_JOBS ?= 4
@@ -514,7 +589,8 @@ signoff:
 
 signoff-locked:
 	rm -rf $(SIGNOFF_CLEAN)
-	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory synth gds views release-1.0 $(SIGNOFF_INPUTS) 2>&1; \
+	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory synth gds views release-1.0 eco-rtl eco-synth eco-gds eco-views \
+	  $(SIGNOFF_INPUTS) 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rebuild.status; } | tee $(SIGNOFF_LOGS)/rebuild.log
 	for config in $(SIGNOFF_CONFIGS); do \
 	  log=$(SIGNOFF_LOGS)/$$(basename $$config .toml); \
@@ -524,8 +600,10 @@ signoff-locked:
 	    echo "not run, the rebuild failed" > $$log.log; echo 1 > $$log.status; \
 	  fi; \
 	done
-	mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory layout-checks 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/checks.status; } | tee $(SIGNOFF_LOGS)/checks.log
+	for checks in layout-checks eco-checks; do \
+	  mkdir -p $(SIGNOFF_LOGS) && { $(MAKE) --no-print-directory $$checks 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$checks.status; } | tee $(SIGNOFF_LOGS)/$$checks.log; \
+	done
 	@status=0; open=0; \
 	echo; echo "sign-off summary"; \
 	rebuild=$$(cat $(SIGNOFF_LOGS)/rebuild.status); \
@@ -543,11 +621,14 @@ signoff-locked:
 	  esac; \
 	  [ "$$code" = 0 ] || status=1; \
 	done; \
-	counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SIGNOFF_LOGS)/checks.log | tail -1); \
-	echo "  project checks: $${counts:-no count}, exit $$(cat $(SIGNOFF_LOGS)/checks.status)"; \
-	if grep -E ': FAIL' $(SIGNOFF_LOGS)/checks.log | sed 's/^/    /' | grep .; then status=1; fi; \
-	case "$$counts" in *" 0 failed") ;; *) status=1 ;; esac; \
-	[ "$$(cat $(SIGNOFF_LOGS)/checks.status)" = 0 ] || status=1; \
+	for checks in layout-checks eco-checks; do \
+	  log=$(SIGNOFF_LOGS)/$$checks; \
+	  counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log.log | tail -1); \
+	  echo "  project checks, $$checks: $${counts:-no count}, exit $$(cat $$log.status)"; \
+	  if grep -E ': FAIL' $$log.log | sed 's/^/    /' | grep .; then status=1; fi; \
+	  case "$$counts" in *" 0 failed") ;; *) status=1 ;; esac; \
+	  [ "$$(cat $$log.status)" = 0 ] || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "  result: FAIL"; \
 	elif [ $$open -ne 0 ]; then echo "  result: OPEN, not signed off while items stand in the pending list"; \
 	else echo "  result: PASS"; fi; \

@@ -39,6 +39,15 @@ signoff_function() {
     verdict "$log_dir/signoff_function.out"
 }
 
+# release 1.4: the RTL patch applied to a copy, with sign-off's testbench checks on it
+signoff_eco_function() {
+    make eco-rtl > "$log_dir/eco_rtl.out" 2>&1 || { cat "$log_dir/eco_rtl.out"; return 1; }
+    signoff run signoff/tcr_eco.toml --only lock,design,bench -j "$THREADS" \
+        --out build/signoff/ci_eco_function > "$log_dir/signoff_eco_function.out" 2>&1
+    cat "$log_dir/signoff_eco_function.out"
+    verdict "$log_dir/signoff_eco_function.out"
+}
+
 signoff_early() {
     signoff run signoff/tcr.toml --early build/flow/scan_stitch.def -j "$THREADS" \
         --out build/signoff/ci_early > "$log_dir/signoff_early.out" 2>&1
@@ -63,6 +72,10 @@ run gating_mutants make sim-gating-mutants
 run free_clocks make sim-free-clocks
 run free_clock_mutants make sim-free-clock-mutants
 run signoff_function signoff_function
+run eco_rtl_runs make eco-test
+run eco_scan_gates_against_release make eco-against-release
+run eco_scan_enable_mutants make sim-scan-enable-mutants
+run signoff_eco_function signoff_eco_function
 run mutant20_proof make prove-mutant20
 run flow_to_global_place make THREADS="$THREADS" gpl build/flow/scan_stitch.def
 run floorplan_targets make check-floorplan CHECK_DEF=build/flow/scan_stitch.def
