@@ -318,6 +318,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THRE
 # Their prerequisites and settings stand with the checks at the end of the Makefile. The
 # scan run writes the netlist of the layout stage afresh unless SCAN_NETLIST is given.
 CHECK_SIM = poppy sim --threads $(SIM_THREADS) --seed 1 --timescale 1ns/1ps --cache $(CHECKS_DIR)/cache
+CAPTURE_SIM = poppy sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps -nospecify --top tcr_capture_tb
 
 scan-sim:
 	@test -f $(FLOW_DIR)/$(SCAN_STAGE).odb -a -f $(SCAN_CHAIN_LIST) \
