@@ -17,6 +17,7 @@ include flow/config.mk
 include tools/tools.mk
 include eco/eco.mk
 include eco/config.mk
+include tests/capture/capture.mk
 
 .PHONY: all
 all: place
@@ -34,6 +35,9 @@ FLOW_SETTINGS := flow/common.tcl flow/config.mk flow/platform.mk
 # the settings or the constraints change in content, or when that database is rewritten.
 run_stage = $(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
+# A build that only reads a finished layout, such as the checks of the ECO's, sets
+# LAYOUT_KEPT=1, so that no stage of this flow runs again in its folder.
+ifneq ($(LAYOUT_KEPT),1)
 $(FLOW_DIR)/floorplan.odb: $(NETLIST) $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FUNC))
 	mkdir -p $(FLOW_DIR)/logs
 	$(call run_stage,floorplan)
@@ -73,6 +77,7 @@ $(eval $(call eco_rule,eco_hold_shift,eco_setup,func,slow,setup))
 $(eval $(call stage_rule,eco_setup,fill))
 $(eval $(call stage_rule,fill,final))
 
+endif
 $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/eco_power.odb $(FLOW_DIR)/eco_hold_func.odb $(FLOW_DIR)/eco_hold_shift.odb $(FLOW_DIR)/eco_setup.odb: private THREADS = 8
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 
@@ -198,7 +203,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) CHECKS_DIR=$(ECO_DIR)/checks \
-  POWER_DIR=$(ECO_DIR)/power -o $(ECO_FLOW)/fill.odb
+  POWER_DIR=$(ECO_DIR)/power LAYOUT_KEPT=1
 
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW)))
 
@@ -244,6 +249,13 @@ eco-views-commit: eco-views
 	mkdir -p views/1.4
 	cp $(addprefix $(ECO_VIEWS)/,$(ECO_VIEWS_COMMITTED)) views/1.4/
 	git status --short views
+
+# port arcs of the ECO's timing views against release 1.3's committed ones
+.PHONY: eco-liberty-compare
+eco-liberty-compare: eco-views
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner:"; python3 eco/compare_liberty.py views/$(TOP)_$$corner.lib $(ECO_VIEWS)/$(TOP)_$$corner.lib || exit 1; \
+	done
 
 # the project checks on the ECO's layout and the patched RTL, with the hold buffers of
 # release 1.3, since the ECO adds no cell
@@ -416,6 +428,8 @@ CHECK_TARGETS := xprop \
   $(if $(and $(LAYOUT_STAGE),$(wildcard $(SCAN_CHAIN_LIST))),scan-sim) \
   $(if $(wildcard $(FLOW_DIR)/cts.odb),clock-report) \
   $(if $(wildcard $(FLOW_DIR)/final.odb),hold-report power-idle)
+# the capture fault run judges the ECO's netlist alone, since release 1.3's fails by design
+CHECK_TARGETS += $(if $(filter $(abspath $(ECO_FLOW)),$(abspath $(FLOW_DIR))),capture-check)
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -424,7 +438,7 @@ checks:
 	  out=$(CHECKS_DIR)/$$target.out; \
 	  $(MAKE) --no-print-directory $$target > $$out 2>&1; status=$$?; \
 	  items=$$(grep -cE ': (PASS|FAIL)' $$out); \
-	  grep -E ': (PASS|FAIL)' $$out; \
+	  grep -E ': (PASS|FAIL)|^capture cones:' $$out; \
 	  passed=$$((passed + $$(grep -cE ': PASS' $$out))); \
 	  failed=$$((failed + $$(grep -cE ': FAIL' $$out))); \
 	  if [ $$items -eq 0 ]; then \
@@ -625,9 +639,8 @@ signoff-locked:
 	  log=$(SIGNOFF_LOGS)/$$checks; \
 	  counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log.log | tail -1); \
 	  echo "  project checks, $$checks: $${counts:-no count}, exit $$(cat $$log.status)"; \
-	  if grep -E ': FAIL' $$log.log | sed 's/^/    /' | grep .; then status=1; fi; \
-	  case "$$counts" in *" 0 failed") ;; *) status=1 ;; esac; \
-	  [ "$$(cat $$log.status)" = 0 ] || status=1; \
+	  python3 tests/checks_verdict.py $$log.log signoff/pending; verdict=$$?; \
+	  case "$$verdict" in 0) [ "$$(cat $$log.status)" = 0 ] || status=1 ;; 2) open=1 ;; *) status=1 ;; esac; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "  result: FAIL"; \
 	elif [ $$open -ne 0 ]; then echo "  result: OPEN, not signed off while items stand in the pending list"; \
