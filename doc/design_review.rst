@@ -16,7 +16,14 @@ RTL beside release 1.2 on the same random traffic (all four modes, spanning cube
 writes, back-pressure of 1 to 30 clocks, APB accesses, core resets at any phase and APB
 resets alone) for 7.06 million clocks over 40 seeds, compared every port, ``STATUS``,
 ``ERR`` and the counters at every clock, and found no difference and no fault above
-low. That comparison testbench is not kept in the repository.
+low. That comparison testbench is not kept in the repository. T1 to T8 are the findings
+of the review of release 1.4, which moves every clock gate's test enable from
+``test_mode`` to ``scan_en``. It worked shift, capture and shift again across a closed
+gate, ``scan_en`` changing while a gate's latch is transparent, the gates whose enables
+come from ports or from the issue decision, the SRAM gates with their chip enables held
+low, the reset bypass with ``rst_n`` low in capture and the functional mode through the
+patch, with a one-gate simulation of the clock gate model, and found no fault in the
+change itself. Every finding lies in the documents or in how the change is verified.
 
 That review found no fault in the bound or in any identity over all 2^23 fractions, at
 the exponent edges, in the stage-by-stage synthesis estimates (stage 5 the tightest,
@@ -365,6 +372,94 @@ commit 363f507, or at the commit that the row names.
        take the reset. They only add edges while the reset is held.
      - The paragraph names the two gates. The RTL is unchanged.
      - the gate table of the microarchitecture against the RTL
+     - fixed in the document
+   * - T1
+     - high
+     - The documents gave the scan chains of release 1.0: 11,351 flops in chains of
+       1,418 and 1,419 with lockup latches on three chains. The layout that release
+       1.4 keeps has 11,722 flops in chains of 1,465 and 1,466 and lockup latches at
+       every step between leaves. A test program that shifts 1,419 cycles misaligns
+       every load and unload.
+     - The plan (section Scan) and the integration notes (section Test mode and scan)
+       give the chains of run release-1.3, which the ECO keeps.
+     - scan shift simulation through all eight chains of the ECO's routed netlist
+       (``make eco-checks``, part ``scan-sim``)
+     - all eight chains pass at their lengths of 1,465 and 1,466 on the ECO's routed
+       netlist (run eco-2)
+   * - T2
+     - medium
+     - A metal-only change that leaves one gate's test enable on the ``test_mode`` net
+       passes the scan shift simulation, whose shift holds both controls at 1, and any
+       equivalence run that holds both at 0. In capture that group would load at
+       every edge.
+     - The ECO stage stops unless every clock gate of the layout, found by its master,
+       takes its test enable from the ``scan_en`` tree without inversion and none from
+       ``test_mode``. The capture fault run checks the same on the routed netlist by
+       tracing each gate's test enable to its port, and sign-off's equivalence checks
+       of the ECO configuration hold only ``scan_en`` at 0, so ``test_mode`` stays free.
+     - the test enable check of the capture fault run on the release 1.3 and the ECO
+       netlists; the ECO stage's own check
+     - 70 of 70 gates from ``scan_en`` on the ECO's netlist, 0 of 70 on release 1.3's,
+       and FAIL on copies with one gate on ``test_mode`` or on an inverted ``scan_en``
+       net (run eco-2). The stage's own check has not been seen to fail.
+   * - T3
+     - medium
+     - ``scan_en`` is held constant in both timed modes, so no figure tells a test
+       program when it may change. Lowered 50 ps after the last shift edge at the pins,
+       it could close a gate near the south edge before that gate's clock rises
+       (insertion 248.8 to 297.8 ps at SS).
+     - The integration notes require ``scan_en`` to change within the budget of the
+       other shift inputs and give its timing with its case analysis lifted
+       (``make scan-en-timing``, one corner a session).
+     - ``make scan-en-timing`` on the ECO's routed database
+     - +2,665.5 ps of setup at SS and +34.8 ps of hold at FF from ``scan_en`` under the
+       shift budgets (run eco-2)
+   * - T4
+     - medium
+     - No release note told the chip that patterns written for release 1.3 no longer
+       hold: a 1.3 pattern with the issue decision at 0 in capture expects the first
+       crossbar stage to load, and release 1.4 unloads the shifted value instead.
+     - The integration notes' section Release 1.4 says that the patterns and the test
+       model must be made again with the gates' test enable on ``scan_en``, and that
+       function, timing, pins, outline and abstract are unchanged.
+     - reading of the section against the change
+     - fixed in the document
+   * - T5
+     - low
+     - The documents said that a pattern tests every gate's enable with the registers
+       behind it. The eight bank read register gates take ``pending_q``, and with it
+       at 1 the correct capture is the unknown macro output, so neither stuck-at
+       fault on their enables can be seen.
+     - The integration notes list the read gates among what capture does not test.
+     - capture fault run on the ECO netlist, whose report gives the reason of every
+       undetected enable pin fault
+     - the 16 faults of the read gates undetected with that reason, 102 of 140 enable
+       pin faults detected (run eco-2)
+   * - T6
+     - low
+     - The interface specification said that in capture every flop takes its
+       functional input, while a flop behind a closed gate keeps its shifted value.
+     - The section Ports says that the scan flops select their functional inputs and a
+       gated group loads only when its enable holds.
+     - reading against the RTL
+     - fixed in the document
+   * - T7
+     - low
+     - The microarchitecture named four gates whose enables come from ports or the
+       issue decision, and two gates of registers without a reset that take the reset.
+       ``u_east_port.u_out_gate`` takes ``res_ready`` through ``out_free`` and
+       ``out_load``, and each bank's SRAM gate also takes the reset.
+     - The section Clock gating names five gates and the SRAM gates.
+     - the gate table of the microarchitecture against the RTL
+     - fixed in the document
+   * - T8
+     - low
+     - The plan said that a gate clocks every register group that does not load at
+       every edge, while the tickets, ``ERR`` and the APB registers load on a
+       condition and stay on the free clocks.
+     - The plan (section Clock tree) refers to the microarchitecture's list and names
+       the groups that stay on the free clocks.
+     - the free clock check (``make sim-free-clocks``) against its list
      - fixed in the document
 
 Surviving mutants

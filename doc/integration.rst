@@ -18,8 +18,44 @@ power and IR drop are taken from sign-off's own reports of that run. Timing is a
 sign-off's extraction of the routed database. The few figures that sign-off does not
 report, such as the arrival at the SRAM clock pins, were measured on the same database
 with the same extraction and constraints. Coordinates are in um from the lower-left
-corner of the die. Sections Release 1.3, Release 1.2 and Release 1.1 give what those
-releases change, with the figures of their own release runs.
+corner of the die. Sections Release 1.4, Release 1.3, Release 1.2 and Release 1.1 give
+what those releases change, with the figures of their own release runs.
+
+Release 1.4
+-----------
+
+Release 1.4 changes how the clock gates behave in a scan test and nothing else. The test enable of every clock gate is ``scan_en`` in place of
+``test_mode`` (section Test mode and scan), so each gate follows its own enable in the
+capture cycle. It is a metal-only ECO of the release 1.3 layout. For the chip:
+
+- Function in functional use (``test_mode`` and ``scan_en`` at 0), pins, pin order,
+  outline and the abstract LEF are unchanged: the LEF and pin order rebuild equal to
+  release 1.3's, and sign-off's frozen check held ports, pins, pin order, outline, the
+  base layers (every cell, fill included, in its place) and the clock tree to the
+  release 1.3 layout, with no cell added, removed, resized or moved.
+- The chip's GDS takes the block's M1 to M7 and the vias up to V6 anew. Of the 58,874
+  nets, 45 have new wiring: the 44 that lose or gain a pin (branches of the
+  ``test_mode`` tree and nets of the ``scan_en`` tree near the gates) and the output of
+  one of the moved gates, whose pin access moved by 36 nm. V7, M8, V8 and M9, the
+  power grid, are as they were.
+- Test: patterns and the test model written for release 1.3 no longer hold, because in
+  capture each gated register group now loads only when its enable is 1. They must be
+  made again with every gate's test enable on ``scan_en``. The chains, their lengths
+  and the shift procedure are those of release 1.3.
+- Liberty models (``views/1.4``): every port arc is within 1.6 ps of release 1.3's at
+  SS and 0.6 ps at FF, and within 0.1 ps for the clock-to-output arcs. The largest
+  change is the setup of ``req_valid``, whose path into the request register's gate
+  runs beside one of the changed nets. The constraints of the views name other
+  reference registers for the port budgets, at the same budgets.
+- Timing, power and drop (run eco-2, sign-off of the ECO's layout): setup +35.1 ps at
+  SS and hold +6.4 ps at FF in ``func``, hold +7.3 ps at FF in ``shift``, 49.5 mW on the
+  sustained workload at TT and 0.91% of static drop, all as in release 1.3. The clock
+  tree is release 1.3's, cell for cell.
+- Capture coverage (run eco-2, ``make capture-check``): of the stuck-at faults on the
+  70 gates' enable pins, 102 of 140 are seen at a scan output or port after one capture
+  edge of random patterns, against 0 of 140 in release 1.3, and 921 of the 998 faults
+  of their enable cones, against 793. The faults that capture cannot see are listed in
+  section Test mode and scan.
 
 Release 1.3
 -----------
@@ -636,11 +672,10 @@ Test mode and scan
 ------------------
 
 In functional use ``test_mode`` and ``scan_en`` are tied to 0. Scan is full, in eight
-chains balanced within one flop of each other, with 11,351 flops in all. In shift mode
-``scan_clk`` runs at 100 MHz on both ``clk`` and ``pclk``, with ``test_mode`` and
-``scan_en`` at 1. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+chains balanced within one flop of each other, with 11,722 flops in all. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (release-1.0)
+.. list-table:: Scan chains (release-1.3, kept by release 1.4)
    :header-rows: 1
 
    * - Chain
@@ -649,48 +684,127 @@ chains balanced within one flop of each other, with 11,351 flops in all. In shif
      - Clocks
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,418
+     - 1,465
      - ``clk``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 1,419
+     - 1,465
      - ``clk``
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 1,419
+     - 1,465
      - ``clk``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 1,419
+     - 1,466
      - ``pclk``, then ``clk``
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 1,419
+     - 1,465
      - ``clk``
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 1,419
+     - 1,465
      - ``clk``
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 1,419
+     - 1,465
      - ``pclk``, then ``clk``
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 1,419
+     - 1,466
      - ``pclk``, then ``clk``
 
 The length is the number of shift cycles from ``scan_in`` to ``scan_out``. Chains 3, 6
 and 7 start with ``pclk`` flops and have a lockup latch where they pass to the ``clk``
-flops. The scan shift simulation of release-1.0 passed all eight chains with ``pclk`` at 0
-and at ±2.5 ns from ``clk``.
+flops. Since release 1.3 every chain also has lockup latches where it steps from one
+leaf of the clock tree to another, 805 in all, which add no shift cycle. Release 1.0's
+chains were 1,418 and 1,419 flops long, 11,351 in all. The scan shift simulation of
+release-1.0 passed all eight chains with ``pclk`` at 0 and at ±2.5 ns from ``clk``, and
+that of release 1.4's routed netlist passed them too (run eco-2).
 
-``test_mode`` bypasses the reset synchronizers, enables every clock gate through its
-test enable and holds every SRAM's chip enable low. The reset pins then act directly
-on the logic. The four synchronizer flops stay out of the chains because they clear
-asynchronously. The macros are not covered by scan, and the block contains no memory
-test of its own. The block is timed in functional mode and in scan shift only.
-Capture at the functional clock is not a constrained mode.
+``test_mode`` bypasses the reset synchronizers and holds every SRAM's chip enable low.
+``scan_en`` selects the scan input of every scan flop and is the test enable of every
+clock gate. Every gate is therefore open while the chains shift, and in the capture
+cycle each gate follows its own enable as in functional use, so a pattern tests the
+enable logic together with the registers behind it. Release 1.3 took the test enable
+from ``test_mode``, which held every gate open through capture as well.
+
+.. list-table:: Pin values of a scan test
+   :header-rows: 1
+
+   * - Step
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``, ``pclk``
+     - ``rst_n``, ``presetn``
+     - Other inputs
+   * - functional use
+     - 0
+     - 0
+     - 909 ps and 10 ns, asynchronous
+     - as the system drives them
+     - as the system drives them
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``, 100 MHz, on both ports
+     - 1 (inactive)
+     - ``scan_in`` as the pattern gives, the others steady
+   * - capture
+     - 1
+     - 0
+     - one rising edge on each port
+     - as the pattern gives
+     - as the pattern gives
+
+In test mode each reset pin drives the first reset register of its domain directly
+(plan, section Resets), so in capture the pattern sets ``rst_n`` and ``presetn`` like
+any other input, and the logic reset seen at the capture edge is the value shifted
+into the second reset register. The scan shift simulation holds both pins at 1 while
+the chains shift, and the chains are checked only in that state.
+
+``scan_en`` falls after the last shift edge and rises again after the capture edge.
+It must change within the budget of the other inputs in shift: between 0 and 5 ns after
+the scan clock's edge, counted from the mean clock arrival at the registers. The
+block's constraints hold ``scan_en`` constant in both timed modes (0 in the functional
+mode, 1 in shift), so sign-off times no path from it and the timing models carry no arc
+for it. Timed under the shift constraints with its case analysis lifted
+(``make scan-en-timing``, run eco-2), its paths meet that budget with +2,665.5 ps of
+setup at SS, at the SRAM gate of bank 6, and +34.8 ps of hold at FF, at a scan flop of
+the multipliers. From the port it takes 139.4 to 974.7 ps to the 70 clock gates and
+69.4 to 976.8 ps to the 11,722 scan flops at FF, and up to 2,053.7 ps at SS. The block is timed in the functional mode
+and in scan shift only, and capture at the functional clock is not a timed mode.
+
+The paths between ``clk`` and ``pclk`` registers have no hold check in any mode (section
+Clock crossings). With one capture edge on both clock ports, the ``pclk`` registers,
+whose tree is the shorter (section Clocks), can change before the ``clk`` registers
+that they feed have taken their data. A pattern must therefore treat every ``clk``
+register whose data comes from a ``pclk`` register, such as the first stage of each
+synchronizer into the core, as unknown after capture, or give the two clocks their
+capture edges apart in an order that the pattern generator models.
+
+Capture does not test the following:
+
+- The SRAMs. ``test_mode`` holds their chip enables low, so no pattern reads or writes
+  them, and the enables of the bank stations' SRAM clock gates, which clock only the
+  macros, cannot be observed. Logic that only feeds the macros' inputs, such as the
+  chip enable gating and the buffers between the station registers and the macro pins,
+  is not tested either. A bank's read register takes the macros' read data when its
+  ``pending_q`` is set, and a pattern must treat what it captures then as unknown. The
+  enables of the eight read register gates are therefore not tested either: with
+  ``pending_q`` at 1 the correct capture is unknown, and with it at 0 a gate held open
+  loads the unknown read data.
+- The four reset synchronizer flops, two in each domain, which clear asynchronously
+  and are not on the chains. ``test_mode`` bypasses them, so their path to the first
+  reset register is not tested either.
+- The lockup latches, which lie only on the shift path. A shift through every chain
+  tests them.
+- A gate enable of the core registers (configuration copy, counters and snapshot) that
+  is stuck at 1, because those registers repeat their load conditions in their data
+  (microarchitecture, section Clock gating).
+
+The block contains no memory test of its own.
 
 GDS and the SRAM macros
 -----------------------

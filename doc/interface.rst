@@ -94,11 +94,18 @@ the domain's own reset register.
      - 32, 1, 1
      - south
      - read data, ready, error
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - in
-     - 1, 1
+     - 1
      - south
-     - test controls, 0 in functional use
+     - test mode, which bypasses the reset synchronizers and holds the SRAM chip
+       enables low, 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan enable, which selects the scan input of every scan flop and opens every
+       clock gate, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -109,6 +116,17 @@ A transfer on a valid/ready port takes place at a rising edge where both signals
 1. Once the sender raises ``valid`` it holds ``valid`` and the data until the transfer.
 The block never lowers ``res_valid`` or changes ``res_data`` before the transfer,
 except when the core reset asserts.
+
+``test_mode`` and ``scan_en`` are held at 0 in functional use, and the rest of this
+document assumes so. With ``test_mode`` at 1 each reset pin bypasses its synchronizer
+and reaches the logic reset through the two further flops alone (section Resets), and
+the SRAMs are neither read nor written. ``scan_en`` is the test enable of every clock
+gate. With ``scan_en`` at 1 every gate is open and the chains shift. With ``test_mode``
+at 1 and ``scan_en`` at 0 (capture) the scan flops select their functional inputs and
+each clock gate follows its own enable, so a gated register group loads only when its
+load condition holds and otherwise keeps the value shifted into it. Release 1.3 took
+the test enable from ``test_mode``, which also held every gate open in capture. The pin
+values of a scan test are given in the integration notes, section Test mode and scan.
 
 Quad request (``req_data``)
 ---------------------------

@@ -398,12 +398,13 @@ Clock gating
 ------------
 
 Every register group that does not load at every edge is clocked through
-``tcr_clock_gate``, whose test enable is ``test_mode``. A gate's enable is the load
+``tcr_clock_gate``, whose test enable is ``scan_en``. A gate's enable is the load
 condition of its group, so the group's registers have no feedback multiplexer. The
 logic reset joins the enable of every gate that clocks a register with a synchronous
 reset, so that the reset clears it whatever the traffic. Two gates of registers without
 a reset also take it (``u_datapath.u_gate_operand`` and ``u_east_port.u_skid_gate``),
-which only adds edges while the reset is held.
+which only adds edges while the reset is held, and so does each bank's SRAM gate,
+which clocks only the macros.
 
 A datapath stage group clocks while ``adv`` is 1 (``adv`` without the hold, ahead of
 the replay stage) and a beat is in the group or in the stage that feeds it. A bubble
@@ -415,11 +416,12 @@ quad collector's gates take ``adv`` into their enables on the core clock, not th
 clock of a stage group, so that every gate of the block is off in idle.
 
 Enables are taken from registers through shallow logic, because the gate latches its
-enable while the clock is low. Four gates are the exceptions: the request register's
+enable while the clock is low. Five gates are the exceptions: the request register's
 gate takes ``req_valid`` and the North register's ``coef_valid`` straight from their
-ports (plan, section East port, gives their budgets), the first crossbar stage's gate
-takes the issue decision, and the operand buffer's entry gates take ``push``, which
-passes through ``op_take``. The bank stations' address and data gates
+ports (plan, section East port, gives their budgets), the East output register's gate
+takes ``res_ready`` from its port through ``out_free`` and ``out_load``, the first
+crossbar stage's gate takes the issue decision, and the operand buffer's entry gates
+take ``push``, which passes through ``op_take``. The bank stations' address and data gates
 open for the head request or the eligible head write of their bank, ahead of the issue
 decision, and the deepest enable is the eligible head write, through the write
 queue's head select and the comparison of tickets. A load without an access changes
@@ -430,10 +432,18 @@ flops of the synthesized netlist, 190 are on the free clocks: valid bits, pointe
 counters of the queues and the sequencer, the bank stations' enables, the East port's
 control, the synchronizers, the reset registers and the APB registers.
 
-``test_mode`` opens every gate, and a register whose load condition moved into its
-gate then loads at every edge. The core registers (configuration copy, counters and
-snapshot) keep their load conditions inside the gate, so that their values hold
-through test mode.
+While the chains shift, ``scan_en`` holds every gate open and each flop takes the
+scan input from its neighbour at every edge. In the capture cycle (``test_mode`` at 1,
+``scan_en`` at 0) each group follows its own enable, as in functional use. A group
+whose enable is low keeps the value shifted into it, and one whose enable is high
+takes its functional input, so a fault in the enable logic changes what the chains
+unload. Release 1.3 took the test enable from ``test_mode``, which held every gate
+open in capture too, so each of these groups loaded at every edge and its enable was
+never observed.
+
+The core registers (configuration copy, counters and snapshot) keep their load
+conditions in their data as well as in their gates. A gate enable of these registers
+that is stuck at 1 therefore changes nothing that capture can see.
 
 .. list-table::
    :header-rows: 1

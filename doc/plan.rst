@@ -341,7 +341,11 @@ Uncertainty is 27 ps for setup and 8 ps for hold on every clock in both modes. P
 between ``clk`` and ``pclk`` pass only through synchronizers and held handshake data,
 and they are bounded to one core period with no hold check. The specification gives
 no budget for the scan and test ports. In shift mode they, and every other data port,
-are timed against ``scan_clk`` with half its period each way.
+are timed against ``scan_clk`` with half its period each way. ``scan_en`` and
+``test_mode`` are constant in both modes, so no path from them is timed, and capture,
+where ``scan_en`` is 0 with ``test_mode`` at 1, is not a timed mode. ``scan_en`` is
+timed against the shift budget with its case analysis lifted by ``make scan-en-timing``
+(integration notes, section Test mode and scan).
 
 Clock tree
 ----------
@@ -352,10 +356,13 @@ down every pin channel to the macros and stations there and out to the registers
 both sides of the field and in the east region. The SRAMs hang on the register tree,
 not on a tree of their own. Each bank's stations are clocked from the same branch as
 its macros. Clock gates (the kit's ICG cell) gate each bank's SRAMs, each pipeline
-stage group and each register group that does not load at every edge, 70 gates in
-all. A gate opens for its group's load, and a stage group's gate only while the group
+stage group and the register groups that the microarchitecture lists (section Clock
+gating), 70 gates in all. Small groups that load on a condition, such as the tickets,
+``ERR`` and the APB registers, stay on the free clocks with a feedback multiplexer. A gate opens for its group's load, and a stage group's gate only while the group
 holds a beat or one enters it, so every gate is off in idle (microarchitecture,
-section Clock gating). The bank stations' address gates open for the head request of
+section Clock gating). The test enable of every gate is ``scan_en``, which holds the
+gates open while the chains shift and leaves each to its own enable in the capture
+cycle (section Scan). The bank stations' address gates open for the head request of
 their bank ahead of the issue decision, so they also open while that request waits.
 ``pclk`` has its own small tree near the APB registers.
 
@@ -447,14 +454,24 @@ synchronizer's first stage. The scan ports are
 in the RTL from the start, with ``scan_out`` tied low until stitching, to give the
 RTL and the layout the same ports.
 
-``test_mode`` bypasses the reset synchronizers, drives the test enable of every clock
-gate and holds every SRAM's chip enable low. The macros are therefore not written or
-read in test mode and are not covered by scan. The four synchronizer flops of the two
-reset synchronizers clear asynchronously, and the kit has no scan flop with an
-asynchronous clear, so they stay out of the chains. Every other flop of both domains
-is on a chain: 11,351 flops in chains of 1,418 and 1,419 in the run signoff-2, with
-lockup latches on the three chains that pass from the ``pclk`` flops to the ``clk``
-flops.
+``test_mode`` bypasses the reset synchronizers and holds every SRAM's chip enable low.
+The macros are therefore not written or read in test mode and are not covered by scan.
+The four synchronizer flops of the two reset synchronizers clear asynchronously, and
+the kit has no scan flop with an asynchronous clear, so they stay out of the chains.
+Every other flop of both domains is on a chain: 11,722 flops in chains of 1,465 and
+1,466 in the run release-1.3, whose layout release 1.4 keeps, with 805 lockup latches
+at the steps between leaves and where chains 3, 6 and 7 pass from the ``pclk`` flops
+to the ``clk`` flops.
+
+``scan_en`` selects the scan input of every scan flop and drives the test enable of
+every clock gate. While the chains shift (``test_mode`` and ``scan_en`` at 1) every
+gate is open and each flop on a chain takes its neighbour's value at every edge. In
+the capture cycle (``test_mode`` at 1, ``scan_en`` at 0) each gate follows its own
+enable as in functional use. A group whose load condition is not met keeps the value
+that was shifted into it, so a fault in the enable logic can reach a scan output.
+Release 1.3 drove the test enable from ``test_mode``, which held every gate open
+through capture as well, and every gated register then loaded at each edge whatever
+its enable said.
 
 Power grid
 ----------

@@ -234,3 +234,12 @@ derates and the uncertainty; before the clock tree the clocks are ideal.
      - n/a
      - 0 judged markers
      - n/a
+   * - `eco-2 <eco-2.rst>`_
+     - 28e28ed
+     - release 1.4 ECO on the release 1.3 layout: SIGNOFF PASS of signoff/tcr_eco.toml (whole run, --record); 0 cells changed, 45 nets rerouted; capture enable pins 102 of 140; DRC drawn over 48 of 54 changed windows
+     - +35.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 judged markers
+     - 8,887

@@ -17,6 +17,20 @@ cells.
 
 ## Status
 
+Release 1.4 moves the test enable of every clock gate from `test_mode` to `scan_en`, so
+that in the capture cycle of a scan test each gate follows its own enable. `rtl/` stays
+release 1.3's, so that make rebuilds its database; `eco/` holds the change: the RTL
+patch that make applies to a copy (`eco/scan_enable.patch`) and the metal-only ECO
+stage on the routed release 1.3 database (`eco/scan_enable.tcl`), signed off by its own
+configuration, `signoff/tcr_eco.toml`. A whole run of that configuration on the ECO's
+layout gave **SIGNOFF PASS** (30 passed) with the locked testbench on the patched RTL
+and the frozen check judged against release 1.3: no cell added, removed, resized or
+moved, 45 nets rerouted, base layers, clock tree, pins and outline kept, and V7 to M9
+unchanged (run eco-2, runs/eco-2.rst). Release 1.4 is not released yet: the release
+run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`, both
+configurations) has not been run, and the capture coverage target of its enable pins
+stands in `signoff/pending` (below, Open).
+
 Release 1.3 is commit d47e555. A clean rebuild of it by
 `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** in both modes at SS, TT
 and FF, with the testbench held by the lock, the frozen check judged against the
@@ -62,6 +76,7 @@ testbench, while its own record and release run stand. This tree rebuilds releas
 | 1.1 | 4c2ce36 | release-1.1 | functional ECO of the snapshot crossing on the 1.0 layout |
 | 1.2 | b4efc52 | release-1.2 | reciprocal within one unit in the last place; new layout at the 1.0 pins and outline |
 | 1.3 | d47e555 | release-1.3 | clock gating and hold buffers at their causes; new layout at the same pins and outline |
+| 1.4 | not released | eco-2 (whole sign-off run, not a release run) | clock gates' test enables from `scan_en`, as a metal-only ECO on the 1.3 layout (`eco/`, `make eco-layout`) |
 
 | Target | Bound | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|
@@ -85,6 +100,11 @@ testbench, while its own record and release run stand. This tree rebuilds releas
 | Register clock pins behind a gate that is off in idle (release 1.3) | ≥ 90% | 14.7% | 98.2% | release-1.3, `make power-idle` |
 | Hold buffers (release 1.3) | ≤ 2,093 | 4,187 | 2,023 | release-1.3, `make hold-report` |
 | Cell area (release 1.3) | ≤ 9,469.2 um2 | 9,469.2 um2 | 8,886.5 um2 | release-1.3 |
+| Power on the workload at TT, `power_mw` (release 1.4) | ≤ 49.96 mW (1.3's within 1%) | n/a | 49.465 mW (1.4: 49.465 mW) | eco-2 |
+| Cell area (release 1.4) | equal to 1.3's | n/a | 8,886.54 um2 (1.4: 8,886.54 um2, no cell changed) | eco-2 |
+| Hold buffers (release 1.4) | 2,023 as in 1.3 | n/a | 2,023 (1.4: 2,023, no cell added) | eco-2, `make eco-checks` |
+| Enable pin faults seen in capture (release 1.4) | ≥ 95% | n/a | 0 of 140 (1.4: 102 of 140, 72.9%; best 119 of 140 over three attempts; pending) | eco-2, `make capture-check` |
+| Setup, hold, insertion, skew, SLVT, drop, latency, throughput (release 1.4) | as above | n/a | 1.4 equal to 1.3 within 0.1 ps and 0.001 mW | eco-2 |
 | Reciprocal (interface specification) | one of the two nearest values | 85,596,179 of 85,596,179 normal results | unchanged, reciprocal unit run in `make test` | CI |
 
 The outline, frozen with the RTL: core 225.504 × 140.940 um, die 227.664 × 143.100 um.
@@ -97,6 +117,16 @@ typical-only SRAM view with a 10% derate, so those figures are estimates.
 
 ### Closed
 
+- The observability of the clock gates' enables in scan test (release 1.3's open item).
+  Release 1.4 takes every gate's test enable from `scan_en`, so a gate is open while the
+  chains shift and follows its own enable in capture. The capture fault run
+  (`make capture-check`, run eco-2) sees 102 of the 140 stuck-at faults on the gates'
+  enable pins and 921 of the 998 of their cones on the ECO's netlist, against 0 and 793
+  on release 1.3's. The scan gates run (`make sim-scan-gates`) checks every gate in
+  shift, capture and functional use on the patched RTL and fails on release 1.3's
+  (`make eco-against-release`); the 129 mutants of the changed lines are each caught
+  (`make sim-scan-enable-mutants`). The review of the change found no fault in it and
+  eight in the documents and checks, T1 to T8 of doc/design_review.rst, each fixed.
 - DRC of the 1.3 layout over nine in ten windows. Sign-off's DRC drawn with seeds 1 to
   111 in order on the release layout (run drc-4) and the release run's own draw
   checked 316 of the 345 windows (91.6%, against the 311 that nine in ten needs), and
@@ -195,14 +225,39 @@ typical-only SRAM view with a 10% derate, so those figures are estimates.
 Nothing stands in `signoff/pending`, since every sign-off check passes. These are known
 and not changed in this release:
 
-- Logic that only feeds clock gate enables cannot be observed by scan test, because a
-  gate's test enable is `test_mode`, which opens every gate. No requirement sets a
-  fault coverage figure.
-- With `test_mode` at 1 every gate is open, so a register whose load condition moved
-  into its gate loads at every edge. The core registers keep their load conditions
-  inside the gate for that reason; a queued write that waits across a test-mode window
-  could come out changed. The interface specification has `test_mode` at 0 in
-  functional use.
+- Release 1.4's release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout, which rebuilds release 1.3's layout and the ECO and runs both
+  configurations, has not been run. The whole run of `signoff/tcr_eco.toml` with
+  `--record` (run eco-2) passed, and wrote the record's `tcr_eco` rows.
+- Release 1.4's enable pin faults seen in capture: 102 of 140 (72.9%) against at least
+  95% (`signoff/pending`, row `capture-enable-pins`). Three attempts (256 random
+  patterns; 2,048 of another seed; a functional write and read of every bank ahead of
+  the patterns) reach 119 of 140 together. 21 faults cannot be seen in any capture: the
+  eight SRAM-only gates, whose macros take no access while `test_mode` holds their chip
+  enables low, and the stuck-at-1 faults of the five core register gates, whose
+  registers repeat their load condition in their data. The preload is not part of the
+  documented test procedure. The first two attempts leave the read register gates' 16
+  faults, whose registers load only unknown SRAM outputs.
+- DRC of the ECO's changes: sign-off's DRC drawn with seeds in order from 1 on a copy
+  of the ECO's layout (run eco-2, `runs/drc_draws_1.4.txt`) and the whole run's draw
+  checked 48 (seeds 1 to 20, no judged marker; windows never drawn: (4, 0), (5, 0), (4, 4), (2, 14), (4, 14), (5, 14)) of the 54 windows that the changed wires cross, short of nine in
+  ten; no draw found a judged marker. `python3 flow/drc_drawn.py --draws
+  runs/drc_draws_1.4.txt --within runs/eco_windows_1.4.txt` lists the rest.
+- With `test_mode` at 1 and `scan_en` at 0 (capture), a register group whose load
+  condition moved into its gate loads only with its enable, as in functional use; a
+  queued write that waits across a test-mode window can still come out changed. The
+  interface specification has `test_mode` at 0 in functional use.
+- In a capture edge given to both clock ports at once, a `clk` register fed from a
+  `pclk` register may take the new value, since no hold check covers those paths; the
+  integration notes tell a pattern generator to treat them as unknown. This is reasoned
+  from the constraints, not simulated.
+- The ECO stage's own check that every gate ends on `scan_en` has not been seen to fail;
+  the capture run's test enable check, which judges the routed netlist the same way,
+  has (0 of 70 on release 1.3's netlist).
+- Sign-off's mutant check on the patched RTL leaves mutants 19 and 27, on the lines of
+  release 1.3's survivors. Their proofs (`make prove-mutant20`, `make equiv-mutant`)
+  were run on release 1.3's RTL; that they hold for the patched copy, whose gates differ
+  only in their test enable, is argued, not run again.
 - The clock tree is built from BUFx4 to BUFx16f as in release 1.2. With BUFx4 and
   BUFx8 alone it drew 0.9 mW less clock power on release 1.2's RTL, but on the gated
   RTL, with the SRAMs' early clock, its insertion reached 354 ps at SS, over the 350 ps
@@ -284,11 +339,12 @@ Run records are in `runs/`.
 | `tests/` | model self-check, check scripts and the CI driver; `tests/cases/` holds generated test inputs |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
 | `flow/` | floorplan, pins, taps, power grid, scan, placement, clock tree, routing, ECO, views and report stages |
+| `eco/` | release 1.4: the RTL patch, its make rules, and the metal-only ECO stage on the release 1.3 database |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `doc/` | interface specification, microarchitecture, plan, design review, integration notes |
 | `runs/` | run table and records |
-| `views/` | the small hand-off views (LEF, Liberty, SDC, pin order), generated by `make views-commit` |
+| `views/` | the small hand-off views (LEF, Liberty, SDC, pin order) of release 1.3, generated by `make views-commit`; release 1.4 keeps the LEF and pin order and has its Liberty and SDC in `views/1.4` (`make eco-views-commit`) |
 
 ## Building and testing
 
@@ -309,6 +365,9 @@ random extra edge in each synchronizer (`make sim-jitter`, seeds 1 to 3) and wit
 it (`make sim`), both with the crossing checker of `tests/crossings` bound, mutant 103
 against that checker, the proof of mutant 20 (`make prove-mutant20`), the
 testbench runs with coverage and mutants through `signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants`,
+release 1.4's patched RTL through the project's RTL runs (`make eco-test`), the scan
+gates run against release 1.3 (`make eco-against-release`), its mutants and
+`signoff run signoff/tcr_eco.toml --only lock,design,bench`,
 the flow through global placement and scan stitching, the floorplan and scan target
 check, equivalence of the placed netlist with the RTL, and `signoff run --early` on
 the placed design. It ends with a line `N passed, M failed`. `.ci/run` installs what
@@ -332,8 +391,13 @@ these need and calls it.
 | `make sim-free-clocks` | the registers that a synthesis of the RTL leaves on a free-running clock, against `tests/cases/free_clock_registers.tsv`; `make sim-free-clock-mutants` runs it on the changed copies of `tests/cases/free_clock_mutants.tsv` |
 | `make sim-status-mutants` | the status run on changed copies of the RTL (`tests/cases/status_mutants.tsv`), each of which must fail the checks named for it |
 | `make sim-crossing-mutants` | the crossing checker and the testbench on changed copies of the RTL (`tests/cases/crossing_mutants.tsv`), each of which must fail the assertions or testbench checks named for it |
+| `make eco-layout`, `make eco-gds`, `make eco-views`, `make eco-checks` | release 1.4: the ECO stage on the rebuilt release 1.3 database, then fill, extraction, GDS, views and the project checks with the capture fault run, in `build/eco` |
+| `make eco-rtl`, `make eco-synth`, `make eco-test` | release 1.4's patched RTL in `build/eco/rtl`, its synthesis, and the project's RTL runs on it |
+| `make capture-check` | the test enable check and the capture fault run of the layout's netlist, with release 1.3's figures beside |
+| `make scan-en-timing` | `scan_en` timed under the shift constraints with its case analysis lifted |
 | `make signoff` | a clean rebuild of all of the above, then `signoff run` and `make checks`; `SIGNOFF_FLAGS=--release` for a release |
 | `make picture`, `make picture-routed`, `make picture-congestion` | layout pictures and the congestion map at global route |
 
 Build products go to `build/`. Only SIGNOFF PASS from `signoff run signoff/tcr.toml`
-on a clean rebuild signs the block off.
+on a clean rebuild signs release 1.3 off, and from `signoff/tcr_eco.toml` release 1.4;
+`make signoff` runs both, then the project checks of both layouts.
