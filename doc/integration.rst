@@ -644,17 +644,17 @@ crossing untimed.
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB registers. Each is active low,
-asserted asynchronously at any time and released inside the block through its own
-synchronizer. The clock of the domain must run while its reset is held, because the
-logic reset asserts and the registers clear on clock edges. The interface
-specification, section Resets, gives the edges at which the logic reset asserts and
-releases and what a reset of each domain alone does.
+``rst_n`` resets the core, which holds ``ERR`` and the counters, and ``presetn`` the
+APB logic and ``CTRL``. Each is active low, asserted asynchronously at any time and
+released inside the block through its own synchronizer. The clock of the domain must
+run while its reset is held, because the logic reset asserts and the registers clear
+on clock edges. The interface specification, section Resets, gives the edges at which
+the logic reset asserts and releases and what a reset of each domain alone does.
 
 Each domain can be reset alone, and no order is required between the two. After a
 core reset ``req_ready`` stays 0 until the core has fetched its configuration from
-the APB registers, and after an APB reset the core accepts no request until the
-default configuration has arrived. No port takes part in a transfer while the logic
+the APB registers, and after an APB reset the core accepts no request until it has
+fetched the configuration again. No port takes part in a transfer while the logic
 behind it is in reset. The coefficient store is kept across either reset and is not
 cleared at power-up, so setup must write every entry that a request will read.
 

@@ -38,7 +38,7 @@ the domain's own reset register.
      - in
      - 1
      - south
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns or slower, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -302,7 +302,8 @@ can fall short of the exact quotient, the result is one of the two FP32 values n
 gives 0x3F7FEC67, where 0x3F7FEC68 is nearer to 1/x. No step produces a denormal: a
 result whose biased exponent would be 0 or less becomes a zero with the sign that the
 exact result has. A value whose biased exponent would be 255 or more becomes an
-infinity of that sign. The only NaN that the block produces is 0x7FC00000. The
+infinity of that sign, also in steps that round toward zero, where IEEE 754 would give
+the largest finite value. The only NaN that the block produces is 0x7FC00000. The
 magnitude of an FP32 value means its bits 30:0 read as an unsigned integer, which
 orders every non-NaN value by size. A value with exponent field 0 is a zero.
 
@@ -427,8 +428,8 @@ Result coordinates
      - own face
      - u, v before clamping on the reference face, or u', v' of a replayed pixel
 
-With ``CTRL.SEAMLESS`` at 0, no pixel is replayed and every pixel's own u and v are
-its LOD inputs.
+With ``CTRL.SEAMLESS`` at 0, no pixel is replayed and every pixel's own u and v before
+clamping are its LOD inputs.
 
 Level of detail
 ~~~~~~~~~~~~~~~
@@ -496,22 +497,31 @@ reset, so no port takes part in a transfer while the logic behind it is in reset
    * - core reset alone
      - Requests, writes and quads inside the core are discarded, and a result on the
        East port is withdrawn. A write accepted before the logic reset asserted is
-       either performed whole or lost. The SRAM contents are otherwise kept. Counters
-       and ``ERR`` clear. APB registers are kept. After release, ``req_ready`` stays 0
-       until the core has fetched the configuration from the APB registers.
+       either performed whole or lost. A write waits in the queue while an older
+       request to its buffer waits to issue, however long, so after a core reset, setup
+       must rewrite every entry written since ``STATUS`` last read ``IDLE`` = 1. The
+       SRAM contents are otherwise kept. Counters and ``ERR`` clear. APB registers are
+       kept. After release, ``req_ready`` stays 0 until the core has fetched the
+       configuration from the APB registers, at most 16 ``pclk`` periods after the
+       later rise of ``rst_n`` and ``presetn``.
    * - APB reset alone
-     - APB registers return to their defaults and an APB transfer in progress is
-       abandoned. The core keeps running, but accepts no request from the time it
-       sees the APB reset until the default configuration has arrived. Requests
-       accepted earlier complete with the configuration that they carried.
+     - ``CTRL`` returns to its default and an APB transfer in progress is abandoned.
+       ``ERR`` and the counters, which the core holds, are kept. The core keeps
+       running, but accepts no request from at most four ``pclk`` periods after
+       ``presetn`` falls until it has fetched the configuration again, at most 16
+       ``pclk`` periods after ``presetn`` rises. That fetch starts only after the APB
+       logic's reset releases, so it never ends while ``presetn`` is low, and it takes
+       the default or a value written since. Requests accepted earlier complete with
+       the configuration that they carried.
    * - both
-     - both of the above
+     - both of the above, so ``ERR`` and the counters clear
 
 Each request takes the configuration (``CTRL.SEAMLESS`` and ``CTRL.LOD_OFFSET``) that
 the core holds when the request is accepted. A write to ``CTRL`` completes on the APB
-only after the core has taken the new value, or at once while the core is in reset,
-so a request accepted after the write has completed uses the new value. For a request
-accepted while such a write is in progress the old or the new value may apply.
+only after the core has taken the new value, or with one wait state while the core is
+in reset, so a request accepted after the write has completed uses the new value. For
+a request accepted while such a write is in progress the old or the new value may
+apply.
 
 APB registers
 -------------
@@ -571,14 +581,16 @@ the cycle in which a write clears it stays set.
 takes a snapshot of all of them in the core, so the value is one that the core held
 during the access. ``IDLE`` is 1 when no request, write or quad is inside the core and
 no result waits at the East port. ``WQ_EMPTY`` is 1 when no write is queued. The
-counters wrap at 2^32.
+counters wrap at 2^32. An APB reset sets ``CTRL`` to the value in the reset column.
+``ERR`` and the counters take theirs at a core reset, and ``STATUS`` reads its value
+while the core is in reset.
 
 .. list-table:: Completion with ``apb_pslverr``
    :header-rows: 1
 
    * - Access
      - Outcome
-   * - an address above 0x018
+   * - an address above 0x01B
      - error, no effect, read data 0
    * - a write to ``ID``, ``STATUS`` or a counter
      - error, no effect
@@ -590,8 +602,14 @@ counters wrap at 2^32.
      - no error; the value is kept and the core takes it after its reset
 
 The APB side learns of a core reset by a handshake, so it treats the core as in reset
-from shortly after the reset asserts until a few ``pclk`` cycles after it ends, and
-``CORE_RESET`` reads 1 for that time. A read of ``STATUS``, ``ERR`` or a counter, or
+from shortly after the reset asserts until after it ends, and ``CORE_RESET`` reads 1
+for that time. ``CORE_RESET`` returns to 0 at most 12 ``pclk`` periods after the later
+rise of ``rst_n`` and ``presetn``. The APB logic acknowledges a core reset only while
+it is out of reset itself, so when an APB reset overlaps the end of a core reset,
+``CORE_RESET`` can still read 1 after the APB logic's reset has released.
+
+An access whose setup phase falls while the APB logic is in reset counts, for these
+rules, from the release of that reset. A read of ``STATUS``, ``ERR`` or a counter, or
 a write to ``ERR`` or ``CTRL``, that overlaps the time from the fall of ``rst_n`` until
 ``CORE_RESET`` returns to 0 completes in one of two ways, however short the reset. A
 read completes
