@@ -16,9 +16,9 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# shift mode: reset synchronizers bypassed, clock gates open, srams disabled
+# shift mode: reset synchronizers bypassed, srams disabled
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: every scan flop takes its scan input
+# shift mode: every scan flop takes its scan input, every clock gate open
 set_case_analysis 1 [get_ports scan_en]
 
 # port drivers and loads

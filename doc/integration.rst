@@ -718,10 +718,12 @@ from ``scan_in[n]`` to ``scan_out[n]``.
 The length is the number of shift cycles from ``scan_in`` to ``scan_out``. Chains 3, 6
 and 7 start with ``pclk`` flops and have a lockup latch where they pass to the ``clk``
 flops. Since release 1.3 every chain also has lockup latches where it steps from one
-leaf of the clock tree to another, 805 in all, which add no shift cycle. Release 1.0's
-chains were 1,418 and 1,419 flops long, 11,351 in all. The scan shift simulation of
-release-1.0 passed all eight chains with ``pclk`` at 0 and at ±2.5 ns from ``clk``, and
-that of release 1.4's routed netlist passed them too (run eco-2).
+leaf of the clock tree to another, which add no shift cycle. With those at the
+crossings the layout has 814 lockup latches, as sign-off's structure check lists them
+(run release-1.3). Release 1.0's chains were 1,418 and 1,419 flops long, 11,351 in
+all. The scan shift simulation of release-1.0 passed all eight chains with ``pclk`` at
+0 and at ±2.5 ns from ``clk``, and that of release 1.4's routed netlist passed them too
+(run eco-2).
 
 ``test_mode`` bypasses the reset synchronizers and holds every SRAM's chip enable low.
 ``scan_en`` selects the scan input of every scan flop and is the test enable of every

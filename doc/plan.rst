@@ -459,9 +459,9 @@ The macros are therefore not written or read in test mode and are not covered by
 The four synchronizer flops of the two reset synchronizers clear asynchronously, and
 the kit has no scan flop with an asynchronous clear, so they stay out of the chains.
 Every other flop of both domains is on a chain: 11,722 flops in chains of 1,465 and
-1,466 in the run release-1.3, whose layout release 1.4 keeps, with 805 lockup latches
-at the steps between leaves and where chains 3, 6 and 7 pass from the ``pclk`` flops
-to the ``clk`` flops.
+1,466 in the run release-1.3, whose layout release 1.4 keeps, with 814 lockup latches
+in all, at the steps between leaves and where chains 3, 6 and 7 pass from the
+``pclk`` flops to the ``clk`` flops.
 
 ``scan_en`` selects the scan input of every scan flop and drives the test enable of
 every clock gate. While the chains shift (``test_mode`` and ``scan_en`` at 1) every

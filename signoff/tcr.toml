@@ -53,7 +53,7 @@ reason = "scan flops and chains are added by the layout flow after synthesis; sc
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the pclk tree to the clk tree"
+reason = "lockup latches where a scan chain passes from the pclk tree to the clk tree, and where it steps from one leaf of a clock tree to another"
 
 # clock-domain crossings
 [[crossing]]

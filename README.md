@@ -222,8 +222,9 @@ typical-only SRAM view with a 10% derate, so those figures are estimates.
 
 ### Open
 
-Nothing stands in `signoff/pending`, since every sign-off check passes. These are known
-and not changed in this release:
+Every sign-off check passes. `signoff/pending` holds one row, `capture-enable-pins`,
+a project check of release 1.4 (below). These are known and not changed in this
+release:
 
 - Release 1.4's release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout, which rebuilds release 1.3's layout and the ECO and runs both
